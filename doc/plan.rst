@@ -1,0 +1,848 @@
+Bisha-DPD specification
+=======================
+
+Bisha-DPD is the transmit digital predistortion actuator and LMS adaptation
+engine of one transmit chain. The radio-unit chip contains eight instances, one
+per chain, each in a strip between crest-factor reduction on its north side and
+the DAC interface and observation receiver on its south side.
+
+The actuator takes one complex sample per ``clk_dpd`` cycle, predistorts it with
+``TAPS`` feedforward taps and passes it south with a fixed latency. Each tap looks
+up its gain table at the magnitude of its delayed sample, interpolates between
+the two neighbouring entries and multiplies the delayed sample by the result.
+The adaptation engine captures a window of input samples and the matching window
+of feedback samples, then runs an LMS pass that updates the master tables and the
+gain banks of the actuator. Configuration, table access and capture readout use
+packets on the east edge.
+
+Indexing and adaptation follow *Efficient Digital Baseband Predistortion for
+Modern Wireless Handsets*: section 6.2 for the three-interval magnitude, chapter 5
+and section 4.3 for the piecewise-linear compander, sections 7.1 and 7.2 for the
+low-complexity normalized LMS update of a linearly interpolated table held in
+even and odd banks, and section 9.2 for loop-gain normalization. The memory
+structure, with one table for each delayed sample, follows *Multi Look-up Table
+Digital Predistortion for RF Power Amplifier Linearization*, chapter 5.
+
+Ports, registers, the packet format, number formats, arithmetic, the actuator
+latency, the reset and clock start-up sequence and the outcome of colliding
+requests are specified in the interface specification (*Bisha-DPD interface*).
+This document does not repeat them.
+
+The block is one flat level, ``bisha_dpd``, in ASAP7. Crossing paths between the
+three clocks connect all units, and a hardened partition would only put budgeted
+boundaries on the tightest paths. ``TAPS`` is a parameter of the top. Accepted
+values are 2 and 3, and the sizes in this document are for 3.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - unit
+     - clock
+     - function
+   * - ``clock_reset``
+     - all
+     - clock mux, divider and its clock gates, reset synchronizers, registered
+       domain resets, ``obs_phase`` and ``cfg_phase``
+   * - ``actuator``
+     - clk_dpd
+     - input register, soft reset, valid pipeline and parity flags around the
+       five units below
+   * - ``index_unit``
+     - clk_dpd
+     - magnitude estimate and compander, giving the entry and fraction of a sample
+   * - ``delay_line``
+     - clk_dpd
+     - history of sample, entry and fraction, advanced only by accepted samples
+   * - ``tap_actuator``
+     - clk_dpd
+     - one per tap: tap select, even and odd bank read, collision bypass, parity
+       check, interpolation, complex multiply
+   * - ``tap_sum``
+     - clk_dpd
+     - sum of the taps, rounding, saturation and output register
+   * - ``actuator_shadow``
+     - clk_dpd
+     - applied compander, tap delays and bypass for the actuator
+   * - capture unit
+     - clk_dpd, clk_obs
+     - input packing, feedback alignment by the loop delay, capture buffer writes
+   * - LMS engine
+     - clk_obs
+     - error, two entry updates per sample, master read-modify-write with
+       forwarding, paired bank writes
+   * - packet unit
+     - clk_cfg
+     - packet parser and responder, register file, memory-port arbitration,
+       apply
+
+Multipliers and adders of more than two operands are written as carry-save rows
+(``row_compressor``) followed by one final add, with a register between the
+compression and the add where the stage budget needs it.
+
+
+Actuator pipeline
+-----------------
+
+The stages below make up the actuator latency of the interface specification.
+Edge *t* is the edge at which the input register accepts the sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - edges
+     - unit
+     - work
+   * - *t*
+     - ``actuator``
+     - input register
+   * - *t* + 1 to *t* + 7
+     - ``index_unit``
+     - absolute values, then max, min and angular interval, then the magnitude
+       as carry-save rows and its final add, then segment select, then the
+       position as carry-save rows, then the final add with saturation
+   * - *t* + 8
+     - ``tap_actuator``
+     - tap select from the delay line and the two bank addresses
+   * - *t* + 9
+     - bank macros
+     - macro read, with the collision compare against the bank write of that edge
+   * - *t* + 10
+     - ``tap_actuator``
+     - collision bypass, parity check, bypass gain
+   * - *t* + 11, *t* + 12
+     - ``tap_actuator``
+     - interpolation as carry-save rows, then its final add
+   * - *t* + 13, *t* + 14
+     - ``complex_multiplier``
+     - partial products reduced to four rows, then the last rows and the final add
+   * - *t* + 15
+     - ``tap_sum``
+     - sum of the taps and the rounding constant as carry-save rows
+   * - *t* + 16
+     - ``tap_sum``
+     - final add, shift and saturation
+   * - *t* + 17
+     - ``tap_sum``
+     - output register
+
+Bypass runs through the same stages. The first tap multiplies the undelayed
+sample by unity gain and the other taps by zero, which keeps the latency of
+bypass equal to that of predistortion.
+
+Because the index saturates below the last entry, an interpolation always has
+both of its entries and the bank address does not wrap.
+
+
+Capture and LMS pass
+--------------------
+
+The capture unit packs two input samples per word in the ``clk_dpd`` domain and
+aligns the feedback words by the loop delay. An odd loop delay re-pairs the
+feedback through a 32-bit holding register. Input and feedback words share the
+single write port of the capture buffer in alternate ``clk_dpd`` cycles, because
+the two windows overlap whenever the loop delay is shorter than the window. For
+this reason the write port of the capture buffer is on ``clk_dpd`` and its read
+port on ``clk_obs``.
+
+The LMS pass runs tap by tap and, within a tap, sample by sample, with two update
+slots per sample in consecutive ``clk_obs`` cycles. Each slot is one
+read-modify-write of a master entry, closed in one ``clk_obs`` cycle. Consecutive
+slots often update the same entry (the second entry of one sample is the first
+entry of the next whenever the magnitude moves up one interval). The result of
+the previous slot is therefore forwarded to the next one. After the second slot
+of a sample both bank words are written at one ``clk_obs`` edge, and the actuator
+cannot interpolate between a new entry and its stale partner from the same
+update.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 10 14 14 26
+
+   * - memory
+     - macro
+     - count
+     - read port
+     - write port
+     - contents
+   * - gain banks
+     - ``fakeregfile_32x46``
+     - 2 per tap
+     - clk_dpd
+     - clk_obs
+     - even or odd entries of one tap, 34 of 46 bits used
+   * - master tables
+     - ``fakeregfile_128x64``
+     - 1 per 2 taps
+     - clk_obs
+     - clk_obs
+     - two taps per macro, 40 of 64 bits used
+   * - capture buffer
+     - ``fakeregfile_128x64``
+     - 1
+     - clk_obs
+     - clk_dpd
+     - input window, then feedback window
+
+At ``TAPS`` = 3 the block contains nine macros (six banks, two master macros and
+the capture buffer), and at 2 it contains six. Word layouts are given in the
+interface specification, section *Bank and table words*.
+
+Each macro sits behind a wrapper (``bank_memory``, ``table_memory``) that ties off
+the unused bits. The simulation models in the kit have other ports than the LEF,
+and the testbench uses models written for the project. These models return a
+corrupted word when a read and a write meet on one address at one edge, and a
+missing bypass or forwarding path then fails the bench.
+
+The ``clk_obs`` memory ports have one owner at a time: a packet table or capture
+access, or a capture together with its pass. The interface specification states
+the outcome for each pair of requests.
+
+The Liberty views of the macros are typical only. Sign-off gives them a 10%
+derate, and figures that depend on them are estimates. Their read delay is
+218 ps, and their input setup and hold are 50 ps each.
+
+
+Configuration shadows
+---------------------
+
+Configuration reaches the ``clk_dpd`` and ``clk_obs`` logic through shadow
+registers placed beside their consumers. An apply loads a transfer copy of all
+shadows on one ``clk_cfg`` edge. In the actuator (``actuator_shadow``) the active
+copy of each setting then switches when the first sample accepted at that edge
+reaches the stage that reads it, which gives the switch sample stated in the
+interface specification.
+
+The register file holds its outputs for at least eight ``clk_dpd`` cycles before
+the apply edge, because an apply follows the last register write by at least the
+two words of its own packet. The paths from the register file to the transfer
+copies are therefore enable-held. They also fit one ``clk_dpd`` period (section
+*Budgets*). Where the constraints relax them with a multicycle path, this hold is
+its reason, and assertions in the RTL check it.
+
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 20 26
+
+   * - clock
+     - source
+     - period (ps)
+     - waveform
+     - contents
+   * - ``clk_dpd``
+     - port, sample-clock PLL
+     - 813.8
+     - 50% duty
+     - index unit, delay line, tap actuators, tap sum, capture packer, bank read
+       ports, capture buffer write port
+   * - ``clk_obs``
+     - clock gate on the root, enabled every second cycle
+     - 1627.6
+     - ``-edges {1 2 5}`` of clk_dpd, 25% duty
+     - capture control, LMS engine, master tables, bank write ports, capture
+       buffer read port
+   * - ``clk_cfg``
+     - clock gate on the root, enabled every fourth cycle
+     - 3255.2
+     - ``-edges {1 2 9}`` of clk_dpd, 12.5% duty
+     - packet unit and register file
+   * - ``scan_clk``
+     - port
+     - 10000
+     - 50% duty
+     - all scan flops, in shift mode only
+
+The root is a clock mux (``test_mode`` selects ``scan_clk``) followed by one root
+buffer. The buffer drives three branches: the ``clk_dpd`` tree and two
+clock-gating cells for ``clk_obs`` and ``clk_cfg``. The gate enables come from a
+two-bit counter in the ``clk_dpd`` domain. A divided edge is therefore always a
+``clk_dpd`` rising edge, and the three trees start at one point. Only rising
+edges are used. ``clk_obs`` and ``clk_cfg`` are generated clocks on the gate
+outputs, and the paths between the three functional clocks are ordinary
+synchronous paths.
+
+The counter registers also drive ``obs_phase`` and ``cfg_phase``, which give the
+feedback and packet neighbours the phase of the divided clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``clk_dpd`` and its two generated clocks
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk`` on all flops, divider gates forced open by ``test_mode``
+
+Sign-off reads one SDC per mode, with case analysis on ``test_mode`` and
+``scan_en``.
+
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. Each clock domain has a reset
+synchronizer wrapper (``reset_sync``) of two flops with asynchronous assertion
+and release on the clock of its domain. These six flops are the only ones with an
+asynchronous reset and the only non-scan flops. ``test_mode`` forces their
+outputs inactive.
+
+The synchronizer outputs change at once when ``rst_n`` falls, but that
+asynchronous assertion is used only to gate the ports (``pkt_in_ready``,
+``pkt_out_valid``, and the acceptance of ``in_valid`` and ``fb_valid``). Flops that
+need a reset take a synchronous reset from a registered copy of the synchronizer
+output, clocked by the clock of their domain, and all of them enter reset on the
+same edge. Flops that only hold data have no reset.
+
+The divider keeps running for a fixed number of ``clk_dpd`` cycles after ``rst_n``
+falls (parameter ``RUN_ON_CYCLES``). The ``clk_obs`` and ``clk_cfg`` registers, the
+macro write enables included, are therefore reset on a clock edge before the
+divided clocks stop low.
+
+At release the ``clk_dpd`` synchronizer releases first and restarts the divider.
+The ``clk_cfg`` domain releases next. The ``clk_dpd`` and ``clk_obs`` logic stay in
+reset until the ``clk_cfg`` domain has released, because they read the register
+file and the shadows from their first cycle. The release edges are listed in the
+interface specification, section *Reset and clock start-up*.
+
+The ``CTRL`` register holds a soft reset for the actuator (``clk_dpd``) and one for
+the capture and LMS logic (``clk_obs``). The ``clk_cfg`` domain, the divider and the
+shadow registers are reset only by ``rst_n``. The gain tables, master tables and
+capture buffer are not reset and are not initialized at power-up.
+
+
+Floorplan
+---------
+
+The outline is a 4:1 strip at a starting utilization of 54%, measured on the scan
+netlist after the flop swap and before any repair. Cells, tap cells and macros
+count towards utilization. The core is sized from the planned areas below, and
+the first synthesis sets the real figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - basis
+     - area (um2)
+   * - standard cells with scan flops
+     - planned
+     - 7,000
+   * - of which about 7,000 scan flops (SDFHx1)
+     - 0.3645 um2 each
+     - 2,550
+   * - tap cells, 13 per row
+     - 0.029 um2 each
+     - 90
+   * - six ``fakeregfile_32x46``
+     - 6.08 x 16.80 um
+     - 613
+   * - three ``fakeregfile_128x64``
+     - 8.36 x 33.60 um
+     - 843
+   * - total
+     -
+     - 8,546
+   * - core at 54%
+     -
+     - 15,826
+
+A 4:1 core of 15,826 um2 is 62.9 um high (233 rows of 0.27 um) and 251.6 um wide.
+The die adds 1.08 um on each side. The floorplan script repeats this sizing on the
+scan netlist of each run.
+
+Data flows north to south across the strip, and the strip is divided along its
+length by clock and function, with the ``clk_dpd`` logic nearest the clock root.
+Zone boundaries are fixed fractions of the core width, and the widths below are
+for the planned core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - zone, west to east
+     - width (um)
+     - contents
+   * - clock
+     - 12
+     - root mux and buffer, divider and its gates, reset synchronizers, west pins
+   * - actuator
+     - 121
+     - input register, index unit and delay line in the first 24 um, under the
+       ``in_*`` pins. Three tap columns of 32 um in tap order, each with its bank
+       pair flush with the north edge and its interpolator and multiplier below.
+       Tap sum and output register at the south edge under the middle tap, with
+       the ``out_*`` pins.
+   * - capture and LMS
+     - 81
+     - capture buffer and master macros in a row flush with the north edge.
+       Feedback registers under the ``fb_*`` pins on the south edge. Bank write
+       registers and collision compares beside each bank pair.
+   * - packet
+     - 38
+     - packet unit and register file, ``pkt_*`` pins on the east edge
+
+The macro pins are on one side edge of each macro. In a tap column the even
+bank is mirrored and the odd bank is not, and their pins face each other across a
+10.8 um channel, so the pair takes 23 um of the 32 um column. The capture buffer
+faces the first master macro across a channel of the same width, and the second
+master faces the back of the first across another. This row takes about 50 um of
+the 81 um zone and 33.6 um of the 62.9 um height, which leaves 29 um below it for
+the LMS datapath and the feedback registers. The channels hold the macro input
+registers and the one or two hold buffers per macro input that the useful skew
+leaves, and a placement blockage keeps them at 50% density. Macros sit on the
+manufacturing grid with a 1 um halo.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 10 26
+
+   * - edge
+     - ports
+     - pins
+     - zone
+   * - north
+     - ``in_i``, ``in_q``, ``in_valid``
+     - 33
+     - actuator, west end
+   * - south
+     - ``out_i``, ``out_q``, ``out_valid``
+     - 33
+     - actuator, middle tap
+   * - south
+     - ``fb_*``, ``obs_phase``
+     - 66
+     - capture and LMS
+   * - east
+     - ``pkt_*``, ``cfg_phase``
+     - 69
+     - packet
+   * - west
+     - ``clk_dpd``, ``scan_clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 21
+     - clock
+
+The densest edge is the east edge, at 69 pins over 62.9 um. Signals route on M1
+to M7.
+
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - layer
+     - use
+   * - M1, M2
+     - standard-cell rails
+   * - M5, M6
+     - straps at a 5.4 um pitch over the core, the M5 straps also crossing the M4
+       supply pins of the macros
+   * - M7
+     - sparse straps at a 21.6 um pitch that join M6 to M8, because M6 and M8 run
+       the same way
+   * - M8, M9
+     - mesh at 10.8 and 21.6 um pitches. The M9 straps are the supply pins of the
+       block, spread along the whole strip.
+
+The static drop limit is 2.5% of the 0.63 V supply at the SS corner, which is
+15.75 mV on each rail. The block is flat, and the whole limit belongs to it,
+counted from its M9 pins. The grid is planned for the currents below. The
+standard-cell figure is an allowance of about twice a first estimate of 20 mW,
+which comes from the clock energy of 7,000 flops and typical datapath activity.
+The sign-off power run on the workload replaces it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - load
+     - power (mW)
+     - current (mA)
+   * - six 32x46 banks at 1.5 mW
+     - 9.0
+     - 14.3
+   * - three 128x64 macros at 2.5 mW
+     - 7.5
+     - 11.9
+   * - standard cells, allowance
+     - 40.0
+     - 63.5
+   * - total
+     - 56.5
+     - 89.7
+
+The standard-cell current spread over the 14,370 um2 of the core outside the
+macros gives about 1.2 uA per um of rail. A rail of M1 and M2 in parallel (about
+28 ohm/um) fed from both sides by M5 straps 5.4 um apart then drops about 0.1 mV
+in the middle, and the via stack at each strap carries about 6 uA. The rails and
+their vias use under 1 mV of the 15.75 mV, which leaves the rest to the strap mesh
+that carries the whole current to the M9 pins. The sign-off ``ir`` check measures
+the drop on the routed block.
+
+
+Scan
+----
+
+The block has full scan with eight chains (``scan_in[7:0]``, ``scan_out[7:0]``).
+Each chain stays inside one functional clock domain, which avoids lockup
+latches, and the chains of one domain are balanced. The split of the eight chains
+between domains follows their flop counts after synthesis. With about 7,000
+flops a balanced chain holds about 900 flops, and a load takes about 9 us at
+``scan_clk``.
+
+Synthesis maps flops to DFFHQN, an odb script swaps them for SDFH after the
+floorplan, and the chains are stitched by location after global placement. The
+chains invert, because SDFH has only a QN output. The clock gates on the LMS,
+capture and packet logic are ``clock_gate`` wrappers whose test enable is
+``scan_en``. The divider gates take ``test_mode`` as their test enable. The macros
+are not in the chains. Their write enables toggle during shift, and table
+contents are lost in scan test.
+
+
+Budgets
+-------
+
+Stage budget
+~~~~~~~~~~~~
+
+The logic budget of one ``clk_dpd`` stage follows from the period at the slow
+corner (SS, 0.63 V, 100 C) with an LVT scan flop at both ends. Clock-to-output is
+taken at 5.76 fF and 40 ps of clock slew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - term
+     - ps
+   * - ``clk_dpd`` period
+     - 813.8
+   * - setup uncertainty
+     - -25
+   * - clock derates, 5% late and 5% early on up to 250 ps of separate branches
+     - -25
+   * - setup of SDFHx1 (LVT)
+     - -28
+   * - clock-to-output of SDFHx1 (LVT)
+     - -94
+   * - 5% late derate on clock-to-output and logic
+     - -35
+   * - logic and wire
+     - 607
+
+RTL stages are written for about 500 ps, and for less where a stage crosses more
+than 50 um. The remainder covers placement wires, repair and the SLVT cap of 28%
+of cells. Flops and clock buffers are LVT, and SLVT is used only where repair
+needs it. SLVT flops alone would be about 13.5% of the cells.
+
+The two flops of a stage are taken to have no skew between them, because they
+are placed close together on one branch of the tree. The domain skew of up to
+80 ps falls on paths between distant flops, and those stages are written for less
+logic.
+
+In a bank read stage the derated macro read (240 ps) takes the place of the
+clock-to-output of a flop. About 470 ps of derated logic and wire then remain for
+the collision mux, parity check and gain select, plus the 20 to 40 ps that the
+early macro clock gives back.
+
+The master read-modify-write in the LMS engine has one ``clk_obs`` period. After
+50 ps of uncertainty, 25 ps of clock derates, the 240 ps read and the 50 ps macro
+setup, about 1,200 ps of derated logic and wire remain for the forwarding mux and
+the saturating add.
+
+Clock pairs
+~~~~~~~~~~~
+
+A ``clk_obs`` or ``clk_cfg`` edge is also a ``clk_dpd`` edge. A path into or out of
+the ``clk_dpd`` domain therefore has one ``clk_dpd`` period. The uncertainty of the
+capturing clock applies, and the difference between the mean arrivals of the
+trees (at most 30 ps) comes off each crossing. The table gives the logic and
+wire budget with the same flop, setup and derate terms as the stage budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - launch to capture
+     - window (ps)
+     - uncertainty (ps)
+     - tree offset (ps)
+     - logic (ps)
+   * - clk_dpd to clk_dpd
+     - 813.8
+     - 25
+     - 0
+     - 607
+   * - clk_dpd to clk_obs
+     - 813.8
+     - 50
+     - 30
+     - 554
+   * - clk_dpd to clk_cfg
+     - 813.8
+     - 100
+     - 30
+     - 507
+   * - clk_obs to clk_dpd
+     - 813.8
+     - 25
+     - 30
+     - 578
+   * - clk_obs to clk_obs
+     - 1627.6
+     - 50
+     - 0
+     - 1358
+   * - clk_obs to clk_cfg
+     - 1627.6
+     - 100
+     - 30
+     - 1282
+   * - clk_cfg to clk_dpd
+     - 813.8
+     - 25
+     - 30
+     - 578
+   * - clk_cfg to clk_obs
+     - 1627.6
+     - 50
+     - 30
+     - 1329
+   * - clk_cfg to clk_cfg
+     - 3255.2
+     - 100
+     - 0
+     - 2860
+
+Hold on a crossing is checked on the same edge. It needs the 10 ps hold
+uncertainty, the tree offset and the hold time of the capturing flop, about 45 ps
+in all, against 48 ps of clock-to-output of an LVT scan flop at FF. Few crossing
+paths will need hold buffers.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, which must
+lie within 30 ps of that mean. The inside budget below is what remains for the
+input buffer and wire, or for the wire and output buffer after clock-to-output,
+once the uncertainty, the setup, the 30 ps spread and the 5% derate are taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - ports
+     - clock
+     - outside delay (ps)
+     - inside budget (ps)
+   * - ``in_*``
+     - clk_dpd
+     - input 330
+     - 380
+   * - ``out_*``
+     - clk_dpd
+     - output 370
+     - 276
+   * - ``obs_phase``, ``cfg_phase``
+     - clk_dpd
+     - output 370
+     - 276
+   * - ``fb_*``
+     - clk_obs
+     - input 815
+     - 671
+   * - ``pkt_*`` inputs
+     - clk_cfg
+     - input 1,790
+     - 1,245
+   * - ``pkt_*`` outputs
+     - clk_cfg
+     - output 1,790
+     - 1,178
+   * - ``scan_in``, ``scan_out``
+     - scan_clk
+     - 4,000 in shift mode
+     - over 5,000
+
+The phase registers sit in the clock zone, and ``cfg_phase`` crosses the strip to
+the east edge. About 150 ps of repeated wire over 250 um fits its 276 ps. With a
+minimum input delay of 0, an input whose register is 30 ps late needs about 45 ps
+from pin to register at FF, and inputs can need a hold buffer.
+
+Clock trees
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - target
+     - value
+   * - insertion delay, ``clk_dpd``
+     - at most 350 ps
+   * - insertion delay, ``clk_obs`` and ``clk_cfg``
+     - at most 420 ps
+   * - skew within a domain
+     - at most 80 ps
+   * - mean arrivals of the three trees
+     - within 30 ps of each other
+   * - port registers of one clock
+     - within 30 ps of its mean arrival
+   * - macro clock pins
+     - 20 to 40 ps earlier than the registers that drive the macro
+
+With the early macro clock, a macro input needs 20 to 40 ps of path for hold
+(50 ps of hold and 10 ps of uncertainty, less the skew), against about 48 ps of
+clock-to-output at FF. The short register-to-macro input paths lose the same 20
+to 40 ps, and the read paths gain it.
+
+
+Planned and measured figures
+----------------------------
+
+Planned values come from this document. The measured column is filled from the
+runs as they complete, with the name of the run. An empty cell has not been
+measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - figure
+     - planned
+     - measured
+     - run
+   * - instances after synthesis
+     - about 52,000
+     -
+     -
+   * - standard-cell area with scan flops
+     - about 7,000 um2
+     -
+     -
+   * - scan flops
+     - about 7,000
+     -
+     -
+   * - core
+     - 251.6 x 62.9 um
+     -
+     -
+   * - starting utilization
+     - 54%
+     -
+     -
+   * - worst setup slack, each clock pair, SS
+     - 0 ps or more
+     -
+     -
+   * - worst hold slack, each clock pair, SS and FF
+     - 0 ps or more
+     -
+     -
+   * - insertion delay and skew, each clock
+     - as in *Clock trees*
+     -
+     -
+   * - hold buffers on macro inputs
+     - one or two per input
+     -
+     -
+   * - SLVT share of cells
+     - at most 28%
+     -
+     -
+   * - power, workload
+     - 56.5 mW allowance
+     -
+     -
+   * - static IR drop, each rail
+     - at most 2.5%
+     -
+     -
+   * - output samples per 1,000 ``clk_dpd`` cycles
+     - 1,000
+     -
+     -
+   * - actuator latency
+     - as in the interface specification
+     -
+     -
+   * - ``PASS_CYCLES`` at ``TAPS`` = 3
+     - as in the interface specification
+     -
+     -
+
+
+Changes from the plan
+---------------------
+
+The architecture plan changed in the following points during the review and the
+writing of the interface specification. Where they differ, the interface
+specification and the requirements apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - change
+     - reason
+   * - The actuator latency is a fixed number of ``clk_dpd`` cycles for all
+       settings, stated in the interface specification. The plan gave an estimate.
+     - The loop-delay calibration of the DAC interface depends on it and needs the
+       value before RTL freeze.
+   * - Both capture windows must be contiguous. A gap in ``in_valid`` or
+       ``fb_valid`` abandons the capture before any update and sets
+       ``ABANDON_GAP``. Tap delays count accepted samples.
+     - A gap shifted the window. Pairs completed on the wrong phase and collided
+       with feedback words on the single write port, and the pass wrote wrong
+       gains without an error.
+   * - Table and capture packets get BUSY while a capture is armed or filling, and
+       wait only during the pass.
+     - A capture stalled by a missing stream or an actuator soft reset held the
+       memory ports, and a waiting packet locked the packet port until ``rst_n``.
+   * - Reset assertion reaches synchronously reset registers only through a
+       register of the same clock, and the divider keeps running for a fixed
+       number of cycles after ``rst_n`` falls. Asynchronous assertion is kept for
+       port gating.
+     - An asynchronous assertion just before a ``clk_obs`` edge could load one bank
+       write enable and not the other. The clocks then stopped with those values
+       at the macro pins, and the first edge after release wrote half a pair.
+   * - Only ``rst_n`` resets the shadow registers. Soft resets leave them, and an
+       apply during a soft reset loads all of them.
+     - The plan left this open. The actuator could return to the default
+       compander while the register file and the LMS shadow kept the programmed
+       one, and an apply during a soft reset could be lost on one side.
+   * - Register ``PASS_CYCLES`` holds the length of the last pass, and the workload
+       reads the ``lms_cycles`` figure from it.
+     - The figure then comes from the design rather than from the testbench, and
+       software can read it after each pass.
+   * - A bank word with a parity error reads as gain 0 and sets ``PARITY_ERR`` of
+       its tap.
+     - The plan named a parity check without an outcome. A zero gain limits the
+       error to the failing entry, and the status bit reports it.
