@@ -41,13 +41,15 @@ module carry_save_multiplier #(
     return remaining;
   endfunction
 
-  // The sign terms of both operands enter inverted (Baugh-Wooley), so the
+  // the sign terms of both operands enter inverted (Baugh-Wooley), so the
   // constant row restores them and also sign-extends the product to OUT_WIDTH.
   function automatic logic [OUT_WIDTH-1:0] correction();
+    logic [63:0]          offset;
     logic [OUT_WIDTH-1:0] value;
     logic [OUT_WIDTH-1:0] one;
-    one   = 1;
-    value = OFFSET;
+    offset = 64'(OFFSET);
+    one    = 1;
+    value  = offset[OUT_WIDTH-1:0];
     value = value + (one << (A_WIDTH - 1));
     value = value + (one << (B_WIDTH - 1));
     value = value - (one << (A_WIDTH + B_WIDTH - 1));
@@ -81,10 +83,12 @@ module carry_save_multiplier #(
       wire [OUT_WIDTH-1:0] first  = tree[level][3*g];
       wire [OUT_WIDTH-1:0] second = tree[level][3*g+1];
       wire [OUT_WIDTH-1:0] third  = tree[level][3*g+2];
-      wire [OUT_WIDTH-1:0] majority = (first & second) | (first & third) | (second & third);
+      wire [OUT_WIDTH-2:0] majority = first[OUT_WIDTH-2:0] & second[OUT_WIDTH-2:0]
+                                    | first[OUT_WIDTH-2:0] & third[OUT_WIDTH-2:0]
+                                    | second[OUT_WIDTH-2:0] & third[OUT_WIDTH-2:0];
 
       assign tree[level+1][2*g]   = first ^ second ^ third;
-      assign tree[level+1][2*g+1] = {majority[OUT_WIDTH-2:0], 1'b0};
+      assign tree[level+1][2*g+1] = {majority, 1'b0};
     end
 
     for (genvar r = 0; r < IN_ROWS % 3; r++) begin : pass_row
