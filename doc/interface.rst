@@ -165,7 +165,7 @@ A capture in progress is abandoned by either soft reset and by ``rst_n``, and a
 pass in progress by ``ADAPT_SRST`` and by ``rst_n``; ``STATUS.ABANDON_RESET`` is set
 (for ``rst_n``, the status itself is reset, so the bit is not set). A pass runs
 on through ``ACT_SRST``. A ``START`` while ``ACT_SRST`` or ``ADAPT_SRST`` is set is
-ignored and sets ``START_IGNORED``. Table and capture packets received while ``ADAPT_SRST`` is set
+abandoned at once and sets ``ABANDON_RESET``. Table and capture packets received while ``ADAPT_SRST`` is set
 are answered with status RESET and touch no memory. Register packets are always
 served. The shadow registers are reset only by ``rst_n``; an apply received while
 either soft reset is set loads every shadow as usual. The first sample after
@@ -432,7 +432,8 @@ capture requests never wait on an armed or filling capture (they get BUSY), so
 the packet port cannot lock. A capture start waits for a table or capture request
 in progress to finish. The response is sent after the last payload word of its request has been
 accepted. ``pkt_in_ready`` is low while a response is being sent, so
-a new header is taken only after the previous response has left. Back-pressure on
+a new header is taken only after the previous response has left. The port
+accepts at most one request word every second ``clk_cfg`` cycle. Back-pressure on
 ``pkt_out_ready`` holds the response word on ``pkt_out_data``.
 
 
@@ -499,7 +500,8 @@ Registers
      - RO
      - 0
      - [15:0] ``clk_obs`` cycles of the last completed pass, from its first update
-       slot to its last, inclusive, whether or not a slot writes
+       slot to its last, inclusive, whether or not a slot writes; reset only by
+       ``rst_n``
    * - 0x10 + s
      - ``COMP_SEG``
      - RW

@@ -105,7 +105,7 @@ module index_unit (
   // stage 5: compander segment
   // This is the only stage that reads the compander, so a new setting must reach it
   // four cycles after the sample that it first applies to. BRK[0] is taken as 0.
-  logic [16:0] segment_offset [0:7];
+  logic [8*17-1:0] segment_offset;
   logic [2:0]  segment;
   logic [15:0] offset;
   logic [11:0] slope;
@@ -115,14 +115,14 @@ module index_unit (
   always_comb begin
     segment = 3'd0;
     for (int segment_index = 0; segment_index < 8; segment_index++) begin
-      segment_offset[segment_index] = {1'b0, radius} - (segment_index == 0 ? 17'd0 : {1'b0, comp_brk[16*segment_index +: 16]});
-      if (!segment_offset[segment_index][16])
+      segment_offset[17*segment_index +: 17] = {1'b0, radius} - (segment_index == 0 ? 17'd0 : {1'b0, comp_brk[16*segment_index +: 16]});
+      if (!segment_offset[17*segment_index + 16])
         segment = 3'(segment_index);
     end
   end
 
   always_ff @(posedge clk) begin
-    offset         <= segment_offset[segment][15:0];
+    offset         <= segment_offset[17*segment +: 16];
     slope          <= comp_slope[12*segment +: 12];
     base           <= comp_base[14*segment +: 14];
     radius_segment <= radius;

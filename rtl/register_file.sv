@@ -121,12 +121,14 @@ module register_file #(
       end
       if (write_address == ADDRESS_LOOP_GAIN)
         loop_gain_value <= write_data;
-      if (write_address[7:3] == 5'b00010) begin
-        brk_value[16*segment +: 16]   <= write_data[15:0];
-        slope_value[12*segment +: 12] <= write_data[27:16];
+      for (int index = 0; index < 8; index++) begin
+        if (write_address[7:3] == 5'b00010 && segment == 3'(index)) begin
+          brk_value[16*index +: 16]   <= write_data[15:0];
+          slope_value[12*index +: 12] <= write_data[27:16];
+        end
+        if (write_address[7:3] == 5'b00011 && segment == 3'(index))
+          base_value[14*index +: 14] <= write_data[13:0];
       end
-      if (write_address[7:3] == 5'b00011)
-        base_value[14*segment +: 14] <= write_data[13:0];
     end
   end
 
