@@ -5,8 +5,9 @@ This document specifies what is seen at the ports and registers of ``bisha_dpd``
 the sample streams, the packet port, the register map, the number formats and
 the arithmetic of the actuator and of the LMS pass, the reset and clock start-up
 sequence, and the outcome wherever two requests meet on one address or resource.
-It is complete enough to verify the block from. The parameter ``TAPS`` (default 3)
-is the number of feedforward taps.
+It is complete enough to verify the block from. The parameter ``TAPS`` (2 or 3,
+default 2) is the number of feedforward taps; the figures below that depend on
+it are given for both values.
 
 Clock edges are counted on the ``clk_dpd`` root. A value "sampled at edge *t*" is
 the value that a register clocked by ``clk_dpd`` takes at rising edge *t*. A
@@ -319,7 +320,7 @@ Predistortion for Modern Wireless Handsets*, applied to the memory structure of
 *Multi Look-up Table Digital Predistortion for RF Power Amplifier
 Linearization*, chapter 5. It runs tap by tap, *k* = 0 to TAPS - 1, and within a
 tap sample by sample, *n* = 0 to 127, in two update slots per sample, one
-``clk_obs`` cycle each: 2 x 128 x TAPS slots, 768 at three taps, in consecutive
+``clk_obs`` cycle each: 2 x 128 x TAPS slots (512 at two taps, 768 at three), in consecutive
 ``clk_obs`` cycles. The updates behave exactly as if done one after another in
 that order, each reading the master value left by the one before.
 
@@ -483,7 +484,7 @@ Registers
    * - 0x06
      - ``TAP_DELAY``
      - RW
-     - 0x88 (delays 0, 1, 2)
+     - delay *k* for tap *k* (0x08 at TAPS = 2, 0x88 at TAPS = 3)
      - [3k+2:3k] delay of tap k
    * - 0x07
      - ``CONFIG``

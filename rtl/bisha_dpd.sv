@@ -1,5 +1,5 @@
 module bisha_dpd #(
-  parameter int TAPS = 3
+  parameter int TAPS = 2
 ) (
   input         clk_dpd,
   input         scan_clk,

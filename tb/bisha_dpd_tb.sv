@@ -6,6 +6,7 @@ module bisha_dpd_tb;
 
   real period_ns = 0.8138;
   logic clk_dpd = 1'b0;
+  logic rst_n = 1'b0;
   logic scan_clk = 1'b0;
   logic [7:0] scan_out;
 
@@ -13,7 +14,7 @@ module bisha_dpd_tb;
 
   bisha_dpd dut (
     .clk_dpd(clk_dpd),
-    .rst_n(port.rst_n),
+    .rst_n(rst_n),
     .in_i(port.in_i),
     .in_q(port.in_q),
     .in_valid(port.in_valid),
@@ -53,7 +54,6 @@ module bisha_dpd_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    port.rst_n = 1'b0;
     port.in_i = '0;
     port.in_q = '0;
     port.in_valid = 1'b0;
@@ -70,8 +70,12 @@ module bisha_dpd_tb;
     bench.run();
   end
 
+  // rst_n is driven here rather than through the interface, because Verilator can miss the
+  // asynchronous edge on reset nets derived from an interface signal that a class writes
   always @(negedge clk_dpd)
-    if (bench != null)
+    if (bench != null) begin
       bench.step();
+      rst_n = bench.reset_level;
+    end
 
 endmodule

@@ -2,7 +2,6 @@
 
 interface dpd_bench_if;
   logic clk_dpd;
-  logic rst_n;
   logic [15:0] in_i;
   logic [15:0] in_q;
   logic in_valid;

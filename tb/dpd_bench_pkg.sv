@@ -115,6 +115,7 @@ package dpd_bench_pkg;
 
     longint now_edge = 0;
     bit reset_request = 1;
+    bit reset_level = 0;
     longint release_edge = NEVER;
     longint fall_edge = 0;
 
@@ -286,9 +287,9 @@ package dpd_bench_pkg;
     bit parity_seen[MAX_TAPS];
     bit predict_parity[MAX_TAPS];
 
-    // The ports do not show the edge at which a table load or an update pair reaches a bank, so each such
-    // write stays pending with the acceptance edges between which it may first be seen. Every output must
-    // match the banks after some prefix of the pending writes, never after part of one.
+    // the ports do not show the edge at which a table load or an update pair reaches a bank, so each such
+    // write stays pending with the acceptance edges between which it may first be seen, and every output
+    // must match the banks after some prefix of the pending writes, never after part of one
     int event_first = 0;
     int event_end = 0;
     int event_low = 0;
@@ -1092,8 +1093,8 @@ package dpd_bench_pkg;
       seen_out_pkt_data = port.pkt_out_data;
 
       // reset
-      if (reset_request && port.rst_n) begin
-        port.rst_n = 1'b0;
+      if (reset_request && reset_level) begin
+        reset_level = 0;
         fall_edge = t;
         if (release_edge != NEVER) begin
           // the synchronous resets follow rst_n one edge later, so two samples in flight may still leave
@@ -1108,8 +1109,8 @@ package dpd_bench_pkg;
         abort_requests();
         if (capture_state != CAP_IDLE)
           abandon_capture("rst_n");
-      end else if (!reset_request && !port.rst_n) begin
-        port.rst_n = 1'b1;
+      end else if (!reset_request && !reset_level) begin
+        reset_level = 1;
         release_edge = t;
         reset_registers();
         config_edge.delete();
@@ -1369,9 +1370,7 @@ package dpd_bench_pkg;
     task wait_pass_done(int limit = 4000);
       longint start;
       int value;
-      bit active_seen;
       start = now_edge;
-      active_seen = 0;
       if (capture_state != CAP_PASS) begin
         fail("no pass expected to be running");
         return;
@@ -1381,8 +1380,6 @@ package dpd_bench_pkg;
         r = make_request((OP_REG_READ << 28) | REG_STATUS);
         send(r);
         value = r.response.size() > 1 ? r.response[1] : 0;
-        if (value & STATUS_PASS_ACTIVE)
-          active_seen = 1;
         if (value & STATUS_PASS_DONE) begin
           longint seen;
           seen = r.response_edge[0];
@@ -1664,13 +1661,19 @@ package dpd_bench_pkg;
     // common start
 
     task bring_up();
+      packet_request r;
       int value;
       chip_reset(40);
-      reg_read(REG_ID, value, ST_OK);
-      if (value[31:8] != 24'hB15D00 || value[7:0] < 2 || value[7:0] > 3) begin
+      r = make_request((OP_REG_READ << 28) | REG_ID);
+      r.expect_status = ST_OK;
+      r.skip_check = 1;
+      send(r);
+      value = (r.response.size() > 1) ? r.response[1] : 0;
+      if (value[31:8] != 24'hB15D00 || value[7:0] < 2 || value[7:0] > MAX_TAPS)
         fail($sformatf("ID reads %08h", value));
-      end else
+      else
         taps = value[7:0];
+      note($sformatf("%0d taps", taps));
     endtask
 
     task measure_latency(output int latency);
@@ -1695,7 +1698,6 @@ package dpd_bench_pkg;
     task test_workload();
       int latency;
       int value;
-      longint window_start;
       longint count_before;
 
       bring_up();
@@ -1706,7 +1708,7 @@ package dpd_bench_pkg;
       reg_write(REG_TAP_DELAY, tap_delay_word(0, 2, 5));
       amplifier_delay = 6;
       reg_write(REG_LOOP_DELAY, LATENCY + amplifier_delay);
-      reg_write(REG_LOOP_GAIN, 32'h0000_4000);
+      reg_write(REG_LOOP_GAIN, 32'h06A1_3DB3);
       reg_write(REG_CONFIG, 32'h40);
       apply_config();
 
@@ -1719,7 +1721,6 @@ package dpd_bench_pkg;
       in_amplitude = 0.75;
       in_on = 1;
       wait_edges(200);
-      window_start = now_edge;
       wait_edges(LATENCY);
       count_before = samples_out;
       wait_edges(1000);
@@ -1892,7 +1893,7 @@ package dpd_bench_pkg;
       write_control(CTRL_ACT_SRST);
       wait_edges(100);
       reg_read(REG_TAP_DELAY, value);
-      table_read(2, 10, 4);
+      table_read(taps - 1, 10, 4);
       write_control(0);
       wait_edges(200);
 
@@ -1993,7 +1994,7 @@ package dpd_bench_pkg;
       r.expect_status = ST_RESET;
       send(r);
       write_control(0);
-      r = make_request((OP_TABLE_READ << 28) | (63 << 16) | (2 << 8));
+      r = make_request((OP_TABLE_READ << 28) | (63 << 16) | ((taps - 1) << 8));
       r.expect_status = ST_OK;
       send(r);
       expect_status_bits(STATUS_ABANDON_RESET, STATUS_CAPTURE_DONE | STATUS_CAPTURE_ACTIVE | STATUS_PASS_DONE, "adaptation soft reset in a capture");
@@ -2217,15 +2218,15 @@ package dpd_bench_pkg;
 
       // capture start right behind a table load
       for (int e = 0; e < ENTRIES; e++) begin
-        stage_i[e] = load_i[2][e] + 40 * e;
-        stage_q[e] = load_q[2][e] - 25 * e;
+        stage_i[e] = load_i[taps - 1][e] + 40 * e;
+        stage_q[e] = load_q[taps - 1][e] - 25 * e;
       end
-      w = table_write_request(2, 0, 64);
+      w = table_write_request(taps - 1, 0, 64);
       issue(w);
       reg_write(REG_CAPTURE, 1);
       wait_capture_end();
       capture_read(0, 128);
-      table_read(2, 0, 64);
+      table_read(taps - 1, 0, 64);
 
       // table and capture packets meet an armed capture
       reg_write(REG_LOOP_DELAY, 700);
@@ -2271,7 +2272,7 @@ package dpd_bench_pkg;
       fb_on = 0;
       start_capture(1);
       wait_edges(300);
-      r = make_request((OP_TABLE_WRITE << 28) | (1 << 16) | (2 << 8) | 40);
+      r = make_request((OP_TABLE_WRITE << 28) | (1 << 16) | ((taps - 1) << 8) | 40);
       for (int n = 0; n < 4; n++)
         r.words.push_back(12345 * n);
       r.expect_status = ST_BUSY;
@@ -2281,7 +2282,7 @@ package dpd_bench_pkg;
       wait_capture_end(3000);
       fb_on = 1;
       expect_status_bits(STATUS_ABANDON_GAP, STATUS_CAPTURE_ACTIVE | STATUS_PASS_ACTIVE, "feedback missing in the window");
-      table_read(2, 0, 64, ST_OK);
+      table_read(taps - 1, 0, 64, ST_OK);
       clear_status();
       wait_edges(100);
     endtask
@@ -2427,11 +2428,12 @@ package dpd_bench_pkg;
       // a ramp makes consecutive updates meet on one entry, and the actuator reads what the pass writes
       in_mode = MODE_RAMP;
       reg_write(REG_LOOP_DELAY, LATENCY + amplifier_delay);
-      reg_write(REG_CONFIG, 32'h10);
-      apply_config();
       for (int round = 0; round < 4; round++) begin
         ramp_step = (round == 0) ? 518 : (round == 1) ? 259 : (round == 2) ? 97 : 11;
         ramp_span = (round == 3) ? 768 : 32768;
+        reg_write(REG_CONFIG, (round == 3) ? 32'h10 : 32'h00);
+        reg_write(REG_LOOP_GAIN, {16'(random_range(-2500, 2500)), 16'(random_range(14000, 18000) | 'h5555)});
+        apply_config();
         wait_edges(200);
         start_capture(1);
         wait_capture_end();

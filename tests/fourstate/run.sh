@@ -19,7 +19,7 @@ if [ -z "$sources" ] || [ ! -f rtl/bisha_dpd.sv ]; then
   exit 1
 fi
 
-# assertions are parsed but not elaborated, because Icarus has no $past; the Verilator bench checks them
+# assertions are parsed but not elaborated, because Icarus has no $past, and the Verilator bench checks them
 # extra arguments reach iverilog, for example -Pfourstate_tb.OBS_FIRST=6
 if ! iverilog -g2012 -gno-assertions -o "$work/fourstate.vvp" -s fourstate_tb "$@" \
     $sources tests/fourstate/fourstate_tb.sv > "$work/compile.log" 2>&1; then
