@@ -8,6 +8,8 @@ flow check that covers it. Testbench runs are named by their ``+test`` argument.
 Rows 1 to 13 come from the review of the plan and rows 14 to 17 from a further
 reading of it. Rows 18 to 24 come from a reading of the plan, the interface
 specification and the RTL against the requirements. No requirement was eased.
+Figures that depend on the tap count are given for ``TAPS`` = 2, the default, with
+the value at 3 where the review used it. The testbench runs are at ``TAPS`` = 2.
 
 .. list-table::
    :header-rows: 1
@@ -55,8 +57,10 @@ specification and the RTL against the requirements. No requirement was eased.
        soft reset abandons a capture.
      - ``reset_adapt``
    * - 5
-     - The compander at the west end read the register file at the east end,
-       about 177 um away, in one ``clk_dpd`` period, with about -84 ps of slack.
+     - The compander at the west end read the register file at the east end in
+       one ``clk_dpd`` period. The index region and the packet zone are about
+       171 um apart (177 um at ``TAPS`` = 3, where the estimate gave about
+       -84 ps of slack).
      - high
      - Shadow registers beside each consumer, loaded together by an apply. The
        transfer is enable-held and carries a multicycle path with its reason and
@@ -73,8 +77,8 @@ specification and the RTL against the requirements. No requirement was eased.
      - ``ports``
    * - 7
      - With macro clocks 40 ps later than their registers, macro input hold
-       needs about four buffers on each of about 470 inputs, and the read stage
-       loses 40 ps.
+       needs about four buffers on each of about 320 inputs (470 at ``TAPS`` =
+       3), and the read stage loses 40 ps.
      - medium
      - Macro clock pins 20 to 40 ps earlier than their registers.
      - hold at FF on macro inputs in sign-off timing, hold-buffer count in the
@@ -88,32 +92,34 @@ specification and the RTL against the requirements. No requirement was eased.
        through a 32-bit holding register.
      - ``capture``
    * - 9
-     - The core was sized from the netlist before the scan swap. About 7,000 flops
-       grow by 0.073 um2 each at the swap, and the first placement reads 57.5%
-       against 54%.
+     - The core was sized from the netlist before the scan swap. About 6,700
+       flops grow by 0.073 um2 each at the swap, and the first placement reads
+       57.2% against 54% (57.5% for the 7,000 flops planned at ``TAPS`` = 3).
      - medium
      - Utilization is measured on the scan netlist after the swap and before
        repair.
-     - the floorplan check in CI
+     - the starting utilization and aspect ratio checks
    * - 10
      - The stage budget used 55 ps of clock-to-output, which only an SLVT flop at
-       light load gives. SLVT flops alone would use about half of the SLVT cap.
+       light load gives. SLVT flops alone would use over two fifths of the SLVT
+       cap (about half at ``TAPS`` = 3).
      - medium
      - The budget uses LVT scan flops (specification, section *Budgets*). RTL
        stages are written for about 500 ps, and SLVT is used only where repair
        needs it.
-     - placed timing at SS, the SLVT share script
+     - placed timing at SS, the SLVT share check
    * - 11
-     - With updates interleaved by tap, one master entry is touched again five
-       cycles later at the earliest. The forwarding path cannot fire and leaves
-       dead logic and uncatchable mutants.
+     - With updates interleaved by tap, one master entry is touched again three
+       cycles later at the earliest (five at ``TAPS`` = 3). The forwarding path
+       cannot fire and leaves dead logic and uncatchable mutants.
      - low
      - The pass runs tap by tap and sample by sample. Consecutive slots can then
        update one entry, and forwarding is needed.
      - ``collide``
    * - 12
-     - Slots for samples before the tap delay write nothing. A count from the
-       first to the last write reads at most 762 with a delay of 1 on all taps.
+     - Slots for samples before the tap delay write nothing. A count of the
+       writing slots reads at most 508 of the 512 slots with a delay of 1 on both
+       taps (762 of 768 at ``TAPS`` = 3).
      - low
      - The figure counts update slots, written or not, in register
        ``PASS_CYCLES``.

@@ -4,6 +4,7 @@ Bisha-DPD integration notes
 Bisha-DPD is placed once per transmit chain, eight times on the chip, as a hard
 block in the transmit strip. The instances are independent. Each has a
 ``clk_dpd`` and an ``rst_n`` pin, and instances do not connect to each other.
+The block is built with ``TAPS`` = 2. Its outline in run r04 is 257.15 x 66.15 um.
 
 .. list-table::
    :header-rows: 1
@@ -135,10 +136,10 @@ Bring-up after power-up or ``rst_n``:
      - purpose
    * - 1
      - ``REG_READ ID``
-     - check the tap count
+     - check the tap count (0xB15D0002 at ``TAPS`` = 2)
    * - 2
      - ``TABLE_WRITE`` of all entries, once per tap
-     - load the master tables and gain banks
+     - load the master table and gain banks of each tap
    * - 3
      - ``REG_WRITE`` of ``COMP_SEG``, ``COMP_BASE``, ``TAP_DELAY``, ``CONFIG``,
        ``LOOP_GAIN`` and ``LOOP_DELAY``
@@ -180,7 +181,8 @@ Capture and LMS pass:
      - wait for ``PASS_DONE``, ``ABANDON_GAP`` or ``ABANDON_RESET``
    * - 6
      - ``REG_READ PASS_CYCLES``, ``TABLE_READ``
-     - optional check of the pass and the new tables
+     - optional check of the pass (512 cycles at ``TAPS`` = 2) and the new
+       tables
 
 For a capture without a pass, ``CAPTURE`` is written with ``START`` alone, and
 ``CAPTURE_READ`` returns the input window followed by the feedback window once

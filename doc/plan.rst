@@ -31,7 +31,7 @@ This document does not repeat them.
 The block is one flat level, ``bisha_dpd``, in ASAP7. Crossing paths between the
 three clocks connect all units, and a hardened partition would only put budgeted
 boundaries on the tightest paths. ``TAPS`` is a parameter of the top. Accepted
-values are 2 and 3, and the sizes in this document are for 3.
+values are 2 and 3, the default is 2, and the sizes in this document are for 2.
 
 
 Units
@@ -193,8 +193,9 @@ Memories
      - clk_dpd
      - input window, then feedback window
 
-At ``TAPS`` = 3 the block contains nine macros (six banks, two master macros and
-the capture buffer), and at 2 it contains six. Word layouts are given in the
+At ``TAPS`` = 2 the block contains six macros: four banks, one master macro
+holding both taps and the capture buffer. At ``TAPS`` = 3 it contains nine (six
+banks, two master macros and the capture buffer). Word layouts are given in the
 interface specification, section *Bank and table words*.
 
 Each macro sits behind a wrapper (``bank_memory``, ``table_memory``) that ties off
@@ -335,9 +336,9 @@ Floorplan
 ---------
 
 The outline is a 4:1 strip at a starting utilization of 54%, measured on the scan
-netlist after the flop swap and before any repair. Cells, tap cells and macros
-count towards utilization. The core is sized from the planned areas below, and
-the first synthesis sets the real figure.
+netlist after the flop swap and before any repair. The floorplan script sizes the
+core from the cells and macros of the scan netlist of each run. The table gives
+the sizing of run r04 at ``TAPS`` = 2.
 
 .. list-table::
    :header-rows: 1
@@ -347,35 +348,34 @@ the first synthesis sets the real figure.
      - basis
      - area (um2)
    * - standard cells with scan flops
-     - planned
-     - 7,000
-   * - of which about 7,000 scan flops (SDFHx1)
+     - r04 scan netlist
+     - 7,840.1
+   * - of which 6,732 scan flops (SDFHx1)
      - 0.3645 um2 each
-     - 2,550
-   * - tap cells, 13 per row
-     - 0.029 um2 each
-     - 90
-   * - six ``fakeregfile_32x46``
+     - 2,453.8
+   * - four ``fakeregfile_32x46``
      - 6.08 x 16.80 um
-     - 613
-   * - three ``fakeregfile_128x64``
+     - 408.6
+   * - two ``fakeregfile_128x64``
      - 8.36 x 33.60 um
-     - 843
+     - 561.8
    * - total
      -
-     - 8,546
+     - 8,810.5
    * - core at 54%
      -
-     - 15,826
+     - 16,315.7
 
-A 4:1 core of 15,826 um2 is 62.9 um high (233 rows of 0.27 um) and 251.6 um wide.
-The die adds 1.08 um on each side. The floorplan script repeats this sizing on the
-scan netlist of each run.
+A 4:1 core of 16,315.7 um2 rounds to 63.99 um high (237 rows of 0.27 um) and
+254.99 um wide, which holds the cells and macros at 54.0%. The die adds 1.08 um
+on each side (257.15 x 66.15 um). Tap cells and end caps are placed after the
+sizing and also count towards utilization. In r04 they are 2,497 cells of
+0.029 um2, which add 72.8 um2, or 0.45 points.
 
 Data flows north to south across the strip, and the strip is divided along its
 length by clock and function, with the ``clk_dpd`` logic nearest the clock root.
-Zone boundaries are fixed fractions of the core width, and the widths below are
-for the planned core.
+Zone boundaries are fixed fractions of the core width (0.048, 0.528 and 0.848 from
+the west edge), and the widths below are for the r04 core.
 
 .. list-table::
    :header-rows: 1
@@ -385,34 +385,43 @@ for the planned core.
      - width (um)
      - contents
    * - clock
-     - 12
+     - 12.2
      - root mux and buffer, divider and its gates, reset synchronizers, west pins
    * - actuator
-     - 121
-     - input register, index unit and delay line in the first 24 um, under the
-       ``in_*`` pins. Three tap columns of 32 um in tap order, each with its bank
+     - 122.4
+     - index unit and actuator shadow registers in a region over the first
+       32.6 um, under the ``in_*`` pins, with the input register and delay line
+       beside it. Then two tap columns of 44.9 um in tap order, each with its bank
        pair flush with the north edge and its interpolator and multiplier below.
-       Tap sum and output register at the south edge under the middle tap, with
-       the ``out_*`` pins.
+       Tap sum and output register at the south edge in the middle of the tap
+       columns, with the ``out_*`` pins.
    * - capture and LMS
-     - 81
-     - capture buffer and master macros in a row flush with the north edge.
+     - 81.6
+     - capture buffer and master macro in a row flush with the north edge.
        Feedback registers under the ``fb_*`` pins on the south edge. Bank write
        registers and collision compares beside each bank pair.
    * - packet
-     - 38
-     - packet unit and register file, ``pkt_*`` pins on the east edge
+     - 38.8
+     - packet unit and register file in a region over the whole zone, ``pkt_*``
+       pins on the east edge
+
+The index unit and the actuator shadows belong under the ``in_*`` pins, but the
+336 compander wires from the register file pull them towards the packet zone. The
+two regions hold both ends, so that only the multicycle transfer crosses the
+strip. The region edges lie on the site grid, and the regions stop 3.24 um short
+of the core edges, where the port buffers are placed.
 
 The macro pins are on one side edge of each macro. In a tap column the even
 bank is mirrored and the odd bank is not, and their pins face each other across a
-10.8 um channel, so the pair takes 23 um of the 32 um column. The capture buffer
-faces the first master macro across a channel of the same width, and the second
-master faces the back of the first across another. This row takes about 50 um of
-the 81 um zone and 33.6 um of the 62.9 um height, which leaves 29 um below it for
-the LMS datapath and the feedback registers. The channels hold the macro input
-registers and the one or two hold buffers per macro input that the useful skew
-leaves, and a placement blockage keeps them at 50% density. Macros sit on the
-manufacturing grid with a 1 um halo.
+10.8 um channel, so the pair takes 23.0 um of the 44.9 um column. The capture
+buffer faces the master macro across a channel of the same width. This row takes
+27.5 um of the 81.6 um zone and 33.6 um of the 63.99 um height, which leaves
+30.4 um below it for the LMS datapath and the feedback registers. At ``TAPS`` = 3
+the second master macro faces the back of the first across another channel. The
+channels hold the macro input registers and the one or two hold buffers per macro
+input that the useful skew leaves, and a placement blockage keeps them at 50%
+density. Macros sit on the manufacturing grid with a 1 um halo, one M4 track
+(0.048 um) below the north edge of the core.
 
 .. list-table::
    :header-rows: 1
@@ -425,11 +434,11 @@ manufacturing grid with a 1 um halo.
    * - north
      - ``in_i``, ``in_q``, ``in_valid``
      - 33
-     - actuator, west end
+     - actuator, over the index region
    * - south
      - ``out_i``, ``out_q``, ``out_valid``
      - 33
-     - actuator, middle tap
+     - actuator, 30 um in the middle of the tap columns
    * - south
      - ``fb_*``, ``obs_phase``
      - 66
@@ -444,7 +453,7 @@ manufacturing grid with a 1 um halo.
      - 21
      - clock
 
-The densest edge is the east edge, at 69 pins over 62.9 um. Signals route on M1
+The densest edge is the east edge, at 69 pins over 63.99 um. Signals route on M1
 to M7.
 
 
@@ -474,6 +483,7 @@ The static drop limit is 2.5% of the 0.63 V supply at the SS corner, which is
 counted from its M9 pins. The grid is planned for the currents below. The
 standard-cell figure is an allowance of about twice a first estimate of 20 mW,
 which comes from the clock energy of 7,000 flops and typical datapath activity.
+At ``TAPS`` = 2 the netlist has 6,738 flops (r04), and the estimate is kept.
 The sign-off power run on the workload replaces it.
 
 .. list-table::
@@ -483,21 +493,21 @@ The sign-off power run on the workload replaces it.
    * - load
      - power (mW)
      - current (mA)
-   * - six 32x46 banks at 1.5 mW
-     - 9.0
-     - 14.3
-   * - three 128x64 macros at 2.5 mW
-     - 7.5
-     - 11.9
+   * - four 32x46 banks at 1.5 mW
+     - 6.0
+     - 9.5
+   * - two 128x64 macros at 2.5 mW
+     - 5.0
+     - 7.9
    * - standard cells, allowance
      - 40.0
      - 63.5
    * - total
-     - 56.5
-     - 89.7
+     - 51.0
+     - 81.0
 
-The standard-cell current spread over the 14,370 um2 of the core outside the
-macros gives about 1.2 uA per um of rail. A rail of M1 and M2 in parallel (about
+The standard-cell current spread over the 15,346 um2 of the core outside the
+macros gives about 1.1 uA per um of rail. A rail of M1 and M2 in parallel (about
 28 ohm/um) fed from both sides by M5 straps 5.4 um apart then drops about 0.1 mV
 in the middle, and the via stack at each strap carries about 6 uA. The rails and
 their vias use under 1 mV of the 15.75 mV, which leaves the rest to the strap mesh
@@ -511,9 +521,9 @@ Scan
 The block has full scan with eight chains (``scan_in[7:0]``, ``scan_out[7:0]``).
 Each chain stays inside one functional clock domain, which avoids lockup
 latches, and the chains of one domain are balanced. The split of the eight chains
-between domains follows their flop counts after synthesis. With about 7,000
-flops a balanced chain holds about 900 flops, and a load takes about 9 us at
-``scan_clk``.
+between domains follows their flop counts after synthesis. With the 6,732 scan
+flops of r04 a chain holds about 840 flops on average, and a load of that length
+takes about 8.4 us at ``scan_clk``.
 
 Synthesis maps flops to DFFHQN, an odb script swaps them for SDFH after the
 floorplan, and the chains are stitched by location after global placement. The
@@ -558,7 +568,8 @@ taken at 5.76 fF and 40 ps of clock slew.
 RTL stages are written for about 500 ps, and for less where a stage crosses more
 than 50 um. The remainder covers placement wires, repair and the SLVT cap of 28%
 of cells. Flops and clock buffers are LVT, and SLVT is used only where repair
-needs it. SLVT flops alone would be about 13.5% of the cells.
+needs it. SLVT flops alone would be about 12% of the cells (about 6,700 flops
+among 56,141 standard cells in r04).
 
 The two flops of a stage are taken to have no skew between them, because they
 are placed close together on one branch of the tree. The domain skew of up to
@@ -690,7 +701,7 @@ once the uncertainty, the setup, the 30 ps spread and the 5% derate are taken.
      - over 5,000
 
 The phase registers sit in the clock zone, and ``cfg_phase`` crosses the strip to
-the east edge. About 150 ps of repeated wire over 250 um fits its 276 ps. With a
+the east edge. About 150 ps of repeated wire over 255 um fits its 276 ps. With a
 minimum input delay of 0, an input whose register is 30 ps late needs about 45 ps
 from pin to register at FF, and inputs can need a hold buffer.
 
@@ -726,8 +737,9 @@ Planned and measured figures
 ----------------------------
 
 Planned values come from this document. The measured column is filled from the
-runs as they complete, with the name of the run. An empty cell has not been
-measured.
+runs as they complete, with the name of the run. Placed figures are at ideal
+clocks, before the clock tree and hold repair. A row marked as not run has no
+run that measures it.
 
 .. list-table::
    :header-rows: 1
@@ -737,74 +749,82 @@ measured.
      - planned
      - measured
      - run
-   * - instances after synthesis
+   * - cells after synthesis
      - about 52,000
+     - 57,924
+     - r04
+   * - instances after placement, tap cells included
      -
-     -
+     - 58,644
+     - r04
    * - standard-cell area with scan flops
      - about 7,000 um2
-     -
-     -
+     - 7,840.1 um2
+     - r04
    * - scan flops
      - about 7,000
-     -
-     -
+     - 6,732
+     - r04
    * - core
-     - 251.6 x 62.9 um
-     -
-     -
+     - 4:1 at 54%
+     - 254.99 x 63.99 um
+     - r04
    * - starting utilization
      - 54%
+     - 54.0%
+     - r04
+   * - utilization after placement
      -
-     -
-   * - worst setup slack, each clock pair, SS
+     - 53.4%
+     - r04
+   * - worst setup slack, each clock, SS
      - 0 ps or more
-     -
-     -
+     - clk_dpd -10.1 ps (5 endpoints), clk_obs +0.8 ps, clk_cfg +564 ps
+     - r04
    * - worst hold slack, each clock pair, SS and FF
      - 0 ps or more
-     -
-     -
+     - -14.4 ps at FF, before hold repair
+     - r04
    * - insertion delay and skew, each clock
      - as in *Clock trees*
-     -
+     - not run
      -
    * - hold buffers on macro inputs
      - one or two per input
-     -
+     - not run
      -
    * - SLVT share of cells
      - at most 28%
-     -
-     -
+     - 0.1%
+     - r04
    * - power, workload
-     - 56.5 mW allowance
-     -
+     - 51.0 mW allowance
+     - not run
      -
    * - static IR drop, each rail
      - at most 2.5%
-     -
+     - not run
      -
    * - output samples per 1,000 ``clk_dpd`` cycles
      - 1,000
-     -
+     - not run
      -
    * - actuator latency
      - as in the interface specification
+     - not run
      -
-     -
-   * - ``PASS_CYCLES`` at ``TAPS`` = 3
-     - as in the interface specification
-     -
+   * - ``PASS_CYCLES`` (``lms_cycles``) at ``TAPS`` = 2
+     - 512
+     - not run
      -
 
 
 Changes from the plan
 ---------------------
 
-The architecture plan changed in the following points during the review and the
-writing of the interface specification. Where they differ, the interface
-specification and the requirements apply.
+The architecture plan changed in the following points during the review, the
+writing of the interface specification and the first runs. Where they differ, the
+interface specification and the requirements apply.
 
 .. list-table::
    :header-rows: 1
@@ -846,3 +866,10 @@ specification and the requirements apply.
        its tap.
      - The plan named a parity check without an outcome. A zero gain limits the
        error to the failing entry, and the status bit reports it.
+   * - ``TAPS`` is 2 by default, with six macros (four banks, one master macro
+       holding both taps, the capture buffer) and 512 update slots in a pass.
+       ``TAPS`` = 3 remains accepted.
+     - The first synthesis at ``TAPS`` = 3 gave 72,188 cells (r01) and the first
+       placement 70,980 instances (r02), against about 52,000 planned. One tap
+       column is about 10,900 cells, so two taps come nearest. At ``TAPS`` = 2
+       synthesis gives 57,924 cells and placement 58,644 instances (r04).

@@ -1,0 +1,342 @@
+Bisha-DPD verification
+======================
+
+The testbench (``tb/bisha_dpd_tb.sv`` with ``tb/dpd_bench_pkg.sv``) drives every
+port of ``bisha_dpd`` and checks every output sample, every packet response and
+the ``obs_phase`` and ``cfg_phase`` pattern at every edge against the bit-exact
+reference model in ``tb/dpd_model_pkg.sv``. The model is written from the
+interface specification: indexing, actuator arithmetic, capture alignment, the
+LMS pass slot by slot, bank rounding and parity. The edge at which a bank write
+lands is not visible at the ports, so each write stays pending in the model and
+every output must match the banks after some prefix of the pending writes. That
+is how same-edge collisions and whole update pairs are judged.
+
+Each run has a watchdog. All twelve runs together take about 3 s of simulation
+after a build of about 30 s on Verilator.
+
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - sustained input every cycle through a nonlinear table set, a shaped
+       compander, taps at different delays and a complex loop gain; two captures
+       with their passes, read back and compared entry by entry; prints
+       ``actuator_latency``, ``samples_per_kcycle`` and ``lms_cycles``; gives the
+       activity for power
+   * - ``reset_hard``
+     - ``rst_n`` alone in mid-traffic, mid-capture and mid-pass; release edges 17
+       and 19, divided clocks from edges 5 and 7; a sample at edge 17 and a header
+       at edge 19; tables kept; no port accepts a transfer in reset
+   * - ``reset_pass``
+     - ``rst_n`` at five phases of a pass and ``ADAPT_SRST`` twice in a pass; every
+       bank pair old and old or new and new, masters equal to a slot prefix
+   * - ``reset_act``
+     - ``ACT_SRST`` alone in mid-traffic, mid-capture and mid-pass; an apply during
+       it; applied compander and tap delays kept; the first output after the clear
+   * - ``reset_adapt``
+     - ``ADAPT_SRST`` alone; RESET status for table and capture packets, register
+       packets served, an apply during it, the first packet after the clear
+   * - ``full_scale``
+     - input above the top breakpoint (entry 62, fraction 255), masters loaded at
+       the rails, passes at ``MU_SHIFT`` 0 driving entries into both rails
+   * - ``apply``
+     - compander and tap-delay applies mid-stream with the exact switch sample,
+       ``BYPASS``, register writes without an apply during traffic and a pass
+   * - ``ports``
+     - table and capture packets that meet a pass (wait) or an armed or stalled
+       capture (BUSY at once), a capture start behind a table load
+   * - ``capture``
+     - loop delays 0, 1, 40, 41, 127, 128, 200, 201 and 1023 with full read-back;
+       gaps inside and just outside both windows
+   * - ``collide``
+     - bank reads that meet table and LMS writes at one edge, consecutive updates
+       of one entry (forwarding), exact zero components and the leading-zero cap
+   * - ``parity``
+     - ``PARITY_INJECT`` on table loads and on a pass, gain 0 on a bad word,
+       ``PARITY_ERR`` per tap and its clear
+   * - ``packets``
+     - every bad opcode, every BAD_ARG case, register masks and reset values,
+       back-pressure on ``pkt_out_ready`` and gaps on ``pkt_in_valid``
+
+Every check of the bench has been seen to fail: on a behavioural stand-in with
+thirteen seeded faults, on scratch copies of the RTL with eleven injected faults
+(missing collision bypass, missing forwarding, master wrap, bank rounding wrap,
+entry 63 allowed, late compander, odd-delay pairing, no BUSY, no RESET, no parity
+flag), and on perturbations of the model.
+
+
+Four-state simulation
+---------------------
+
+``tests/fourstate/run.sh`` runs the RTL in Icarus Verilog from an all-unknown
+start. It fails if a control output (``out_valid``, ``pkt_in_ready``,
+``pkt_out_valid``, ``obs_phase``, ``cfg_phase``) is unknown once reset has acted,
+or if ``clk_obs`` and ``clk_cfg`` do not first rise on ``clk_dpd`` edges 5 and 7
+and then on every second and fourth edge, as the generated clocks define. It was
+seen to fail with the expected edges moved (``-Pfourstate_tb.OBS_FIRST=6``,
+``CFG_FIRST=11``), with the divider compare changed and with the divider reset
+removed. Icarus has no ``$past``, so the RTL assertions are compiled out there and
+checked by the Verilator bench.
+
+
+Coverage and mutants
+--------------------
+
+``signoff run signoff/bisha_dpd.toml --only lock,design,bench,coverage,mutants``
+passes at TAPS = 2 (commit 7f04c85). Lines are 99.8% covered (1,013 of 1,015) and
+branches 98.8%. The mutant check caught 27 of 30 mutants over all modules and 15 of
+20 in control logic (2 more proved equivalent). The survivors are listed here because no test derived
+from the specification reaches them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it survives
+   * - ``tap_sum.sv`` clip test, ``sum_i[32]`` stuck at 0
+     - two taps cannot produce a sum that sets this bit
+   * - ``carry_save_merge.sv`` LMS merge carry bit 7 stuck at 0
+     - the bit is set in 4 of 4,271 ``clk_obs`` cycles of ``collide``, and the error
+       must then cross a rounding boundary of the normalized feedback
+   * - ``adapt_shadow.sv`` apply stuck at 1
+     - the LMS shadows load one ``clk_obs`` cycle late, which shows only for an
+       apply during a pass, and the bench applies LMS settings only between passes
+   * - ``capture_unit.sv`` ``start_seen`` clear value stuck at 0
+     - no change at the ports
+   * - ``capture_unit.sv`` capture reset inverted
+     - changes only the capture buffer after an abandoned capture, whose contents
+       are not specified
+   * - ``lms_engine.sv`` ``fetch_valid`` not reset
+     - at most one more slot after an abandoned pass, which a prefix allows
+   * - ``lms_engine.sv`` bank write data loaded every cycle
+     - the same data is present at the write edge
+   * - ``capture_unit.sv`` even sample loaded every cycle
+     - the same value is present when the word is written
+
+The RTL assertions on the enable-held configuration transfers (sources stable
+for the cycles before the apply edge) run in every bench run.
+
+
+Own sign-off scripts
+--------------------
+
+The scripts below measure the targets that the ``signoff`` command does not.
+``make checks-placed`` runs those that apply to the placed database, and
+``make checks-routed`` runs all of them on the routed database (targets in
+``mk/checks.mk``). Each writes its log under ``build/checks``, ends with a PASS
+or FAIL line and exits non-zero when it fails. A missing file, tool or input
+section and a tool error are failures too. Make stops at the first failing
+check unless it is given ``-k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - measures
+     - limit
+   * - ``scripts/scan_shift_sim``
+     - 128 pseudo-random bits shifted through every chain of a netlist with
+       ``test_mode`` and ``scan_en`` high on ``scan_clk``
+     - every bit leaves ``scan_out`` after the chain length, inverted when the
+       chain has an odd number of inversions
+   * - ``scripts/four_state_netlist``
+     - the four-state testbench of the RTL on a netlist
+     - as on the RTL
+   * - ``scripts/clock_report.tcl``
+     - late arrival of the rising edge at every flop of each functional clock,
+       one corner per session
+     - insertion delay 350 ps (``clk_dpd``) and 420 ps (``clk_obs``,
+       ``clk_cfg``), skew 80 ps, mean arrivals within 30 ps
+   * - ``scripts/slvt_share.tcl``
+     - SLVT cells among the standard cells that have a signal pin
+     - 28%
+   * - ``scripts/floorplan_figures.tcl``
+     - cells, taps and macros over the core on the floorplan database, core
+       aspect ratio, and signal wire per layer once routed
+     - 54% within 0.5 points, 4 : 1 within 1%
+   * - ``scripts/cross_ratio_slack.tcl`` and ``scripts/cross_ratio_table.tcl``
+     - worst setup and hold slack of each ordered pair of functional clocks in
+       functional mode, one corner per session, and every multicycle path of the
+       functional constraints
+     - no negative slack, and each multicycle path has a reason and names an
+       assertion that its RTL module holds
+
+Both netlist simulations run in Icarus Verilog. The cell models are built by
+Yosys from the Liberty functions of the kit, and the register files and the
+clock gate use the project's models. The kit's Verilog models are not used,
+because they exist for the RVT cells only and their flops update in the time
+step of the clock edge, so that a zero-delay run behind a clock tree captures
+data of the same edge. The length and inversion count of each chain are traced
+in the netlist from its ``scan_in`` port through SI pins, buffers and inverters
+to its ``scan_out`` port, and every scan flop must lie on a chain. The four-state run takes the gate
+outputs of ``clk_obs`` and ``clk_cfg`` from the source pins of the generated
+clocks in the functional constraints, and checks that their periods are two and
+four ``clk_dpd`` periods, as the testbench expects.
+
+The clock report fails with ``no clock tree`` while a clock net drives more
+than 100 flops, because a leaf net of a built tree drives a few dozen. Macro
+clock pins are left out of the skew, since they are planned to be early. The
+clock report and the routed slack table read the SPEF that the flow extracts
+from the routed database. On the placed database the slack table uses ideal
+clocks and parasitics estimated from placement. The routed table is written to
+``build/checks/cross_ratio.rst`` and is part of the hand-off. Slack that depends
+on the register files rests on their typical-only view and is an estimate.
+
+Results on the placed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -k checks-placed`` takes about six minutes. The results below are from the placed
+database of run r03, at ``TAPS`` = 3, the last placement before the change to two taps; the
+checks have not yet run on a two-tap placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - PASS. Eight chains of 1,056 (four), 862 (two), 861 and 663 flops, 7,472
+       in all, each with as many inversions as flops, and no wrong bit
+   * - four-state
+     - PASS. ``clk_obs`` first rises at ``clk_dpd`` edge 5 and ``clk_cfg`` at
+       edge 7, and no control output is unknown after reset
+   * - SLVT share
+     - PASS. 1 of 65,960 standard cells
+   * - starting utilization
+     - PASS. 54.29% (9,249.2 um2 of cells, 94.0 um2 of taps and 1,455.6 um2 of
+       macros on a core of 282.26 x 70.47 um)
+   * - aspect ratio
+     - PASS. 4.005 : 1
+   * - cross-ratio slack
+     - FAIL. Hold at FF is -14.5 ps within ``clk_dpd`` and within ``clk_obs``,
+       because hold is repaired only after the tree is built
+   * - clock report
+     - not run, since the placed database has no tree. Run on it by hand, it
+       fails with ``no clock tree`` (``clk_root`` drives 4,007 flops)
+
+.. list-table::
+   :header-rows: 1
+
+   * - launch
+     - capture
+     - setup, SS (ps)
+     - hold, SS (ps)
+     - setup, FF (ps)
+     - hold, FF (ps)
+   * - clk_dpd
+     - clk_dpd
+     - 8.1
+     - 28.1
+     - 175.7
+     - -14.5
+   * - clk_dpd
+     - clk_obs
+     - 23.5
+     - 98.4
+     - 384.2
+     - 43.6
+   * - clk_dpd
+     - clk_cfg
+     - 549.3
+     - 95.5
+     - 632.2
+     - 41.2
+   * - clk_obs
+     - clk_dpd
+     - 481.9
+     - 60.9
+     - 630.1
+     - 25.7
+   * - clk_obs
+     - clk_obs
+     - 494.3
+     - 28.0
+     - 673.6
+     - -14.5
+   * - clk_obs
+     - clk_cfg
+     - 1140.7
+     - 81.7
+     - 1332.2
+     - 35.8
+   * - clk_cfg
+     - clk_dpd
+     - 330.9
+     - 93.8
+     - 543.2
+     - 42.3
+   * - clk_cfg
+     - clk_obs
+     - 932.6
+     - 83.9
+     - 1256.3
+     - 36.6
+   * - clk_cfg
+     - clk_cfg
+     - 853.2
+     - 38.6
+     - 1079.7
+     - 13.3
+
+The four multicycle paths (setup 8 and hold 7 into the actuator shadow, setup 4
+and hold 3 into the adaptation shadows) each have a reason, and the assertions
+that they name (the ``held_check`` blocks of ``actuator_shadow`` and
+``source_held`` in ``adapt_shadow``) are present in the RTL.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each script was run once on a bad input, kept in ``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - input
+     - outcome
+   * - ``scan_shift_sim``
+     - placed netlist with the SE pin of one flop of chain 3 tied low
+     - FAIL, 96 of 128 bits wrong on chain 3
+   * - ``four_state_netlist``
+     - placed netlist with the enable of the ``clk_obs`` gate tied high
+     - FAIL, ``clk_obs`` first rises at ``clk_dpd`` edge 1
+   * - ``four_state_netlist``
+     - placed netlist with the D pin of the ``out_valid`` register unknown
+     - FAIL, ``out_valid`` unknown after reset
+   * - ``clock_report.tcl``
+     - placed database
+     - FAIL, ``no clock tree``
+   * - ``clock_report.tcl``
+     - scratch copy of the placed database with a tree from
+       ``clock_tree_synthesis`` at its default settings
+     - FAIL at both corners with parasitics estimated from placement,
+       ``clk_obs`` insertion delay 1,221 ps at SS and 752 ps at FF, mean
+       arrivals 748 and 446 ps apart
+   * - ``slvt_share.tcl``
+     - placed database with every third cell swapped to its SLVT twin
+     - FAIL, 33.33%
+   * - ``floorplan_figures.tcl``
+     - placed database given as the floorplan database
+     - FAIL, 52.94%
+   * - ``floorplan_figures.tcl``
+     - placed database given as the routed database
+     - FAIL, no routed signal wire
+   * - ``cross_ratio_table.tcl``
+     - functional constraints with ``source_held`` renamed in the comment
+     - FAIL, no assertion found for the two ``adapt_shadows`` paths
+   * - ``cross_ratio_table.tcl``
+     - the same constraints with the comments above those paths removed
+     - FAIL, no reason for either path
+   * - ``cross_ratio_table.tcl``
+     - slack rows of one corner missing
+     - FAIL
+
+The routed checks wait for the routed database. The clock report, the routed
+slack table with propagated clocks and the wire length per layer have not yet
+run on this design.

@@ -1,0 +1,2 @@
+# the compressor trees are handed constant rows, which only their parents can fold away
+flatten t:row_compressor*

@@ -1,0 +1,92 @@
+source scripts/read_views.tcl
+if {![file readable $::env(ODB)]} {
+  error "$::env(ODB) cannot be read"
+}
+read_db $::env(ODB)
+
+# tree
+# a leaf net of a built tree drives a few dozen flops, and without a tree the root buffer
+# and the gates drive thousands, so a clock net with more than 100 flops means no tree
+set flops_on [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+      dict incr flops_on [$net getName]
+    }
+  }
+}
+dict for {net count} $flops_on {
+  if {$count > 100} {
+    puts "FAIL no clock tree: $net drives $count flops"
+    exit 1
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc sdc/bisha_dpd_func.sdc
+set_propagated_clock [all_clocks]
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set parasitics "from [file tail $::env(SPEF)]"
+} else {
+  set ::env(PLATFORM_DIR) $platform
+  source flow/parasitics.tcl
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+puts "corner $corner, parasitics $parasitics, late arrivals of the rising edge in ps"
+
+# arrivals per domain
+# flops only, because the macro clock pins are planned to be early
+# timing is updated first, because openroad crashes on an arrival read before it
+sta::find_timing
+set arrivals [dict create clk_dpd {} clk_obs {} clk_cfg {}]
+foreach pin [all_registers -clock_pins] {
+  if {![regexp {^(SDF|DFF)} [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
+    continue
+  }
+  foreach clock [get_property $pin clocks] {
+    dict lappend arrivals [get_name $clock] [get_property $pin arrival_max_rise]
+  }
+}
+
+set failures 0
+set means {}
+foreach {clock insertion_limit} {clk_dpd 350 clk_obs 420 clk_cfg 420} {
+  set times [dict get $arrivals $clock]
+  if {[llength $times] == 0} {
+    puts "FAIL $clock reaches no flop"
+    incr failures
+    continue
+  }
+  set latest [tcl::mathfunc::max {*}$times]
+  set skew [expr {$latest - [tcl::mathfunc::min {*}$times]}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict set means $clock $mean
+
+  set text [format "%s insertion %.1f (limit %d), skew %.1f (limit 80), mean %.1f, %d flops" \
+    $clock $latest $insertion_limit $skew $mean [llength $times]]
+  if {$latest <= $insertion_limit && $skew <= 80.0} {
+    puts "PASS $text"
+  } else {
+    puts "FAIL $text"
+    incr failures
+  }
+}
+
+# balance between trees
+if {[dict size $means] == 3} {
+  set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+  set text [format "mean arrivals of the three trees within %.1f (limit 30)" $spread]
+  if {$spread <= 30.0} {
+    puts "PASS $text"
+  } else {
+    puts "FAIL $text"
+    incr failures
+  }
+}
+
+if {$failures > 0} {
+  exit 1
+}

@@ -1,0 +1,79 @@
+# Bisha-DPD
+
+Bisha-DPD is the transmit digital predistortion actuator and LMS adaptation engine of one
+transmit chain, in ASAP7 at 1228.8 MHz (`clk_dpd`) with two clocks divided on the block
+(`clk_obs` at 614.4 MHz and `clk_cfg` at 307.2 MHz). It predistorts one complex sample per
+`clk_dpd` cycle through a two-tap memory predistorter with linearly interpolated gain tables,
+captures 128 input and 128 feedback samples, and adapts the tables with a low-complexity
+normalized LMS pass. Tables, registers and captures are reached through an in-band packet port.
+The block is one flat level, `bisha_dpd`, with six register-file macros at `TAPS` = 2.
+
+![placed layout, run r04](runs/r04_placed.png)
+
+The picture is the placed design of run r04 (254.99 x 63.99 um core, macros dark), coloured by
+unit: the input and index logic at the west end, the actuator under the gain banks, the LMS
+engine and packet unit to the east.
+
+## Status
+
+Placed, not routed, not signed off. The RTL, the reference model and the testbench are complete
+at full size and pass; the flow runs through detailed placement with placed timing at SS within
+about 1.3% of the period. The clock tree, routing, GDS and the full sign-off run are the next work.
+Figures come from commit `FIGURES_COMMIT` unless a row names another.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| throughput | 1 sample per `clk_dpd` cycle | 1000 samples per 1000 cycles | bench `workload` |
+| actuator latency | fixed, at most 20 cycles | 18 cycles | bench `workload` |
+| LMS pass | one entry per `clk_obs` cycle, 2 x 128 x TAPS | 512 cycles at TAPS = 2 | bench `workload` |
+| instances | about 52,000 | 57,924 cells at synthesis, 58,644 instances placed | r04 |
+| macros | 6 to 9 (TAPS 2 to 3) | 6 | r04 |
+| outline | 4:1 strip | 254.99 x 63.99 um (3.98:1) | r04 |
+| starting utilization | 54% | 54.0% at the scan swap | r04 |
+| placed setup at SS, clk_dpd | within about 5% (41 ps) before the tree | WNS -10.1 ps, TNS -28.1 ps | r04 |
+| placed setup at SS, clk_obs / clk_cfg | within about 5% | +0.8 ps / +564 ps | r04 |
+| SLVT share | at most 28% | 0.1% | r04 |
+| coverage | 90% lines and branches | 99.8% lines, 98.8% branches | `make bench` |
+| mutants | 85% of 30, 70% of 20 control | 27 of 30, 15 of 20 | `make bench` |
+| setup and hold after the tree, every clock pair | positive at SS and FF | not run yet | |
+| skew, insertion delay | 80 ps; 350 ps and 420 ps | not run yet | |
+| static IR drop | at most 2.5% per rail | not run yet | |
+| DRC, LVS, antenna | clean | not run yet | |
+
+Open items:
+
+- Clock tree, timing repair after the tree, routing, fill, GDS and `signoff run` in full (both
+  modes, SS, TT and FF) have not run on this design yet.
+- Placed timing at SS misses on five `clk_dpd` endpoints by up to 10.1 ps, inside the index unit
+  (run r04). Hold at FF with ideal clocks is -14.4 ps, which hold repair after the tree addresses.
+- Eight mutants survive the bench; each is listed with its reason in `doc/verification.rst`.
+- The locked limits give `cells = 104000`, twice the specification's 52,000 instances; the
+  bound it sets on the synthesized netlist is looser than the specification, not tighter.
+
+## Build and test
+
+Required tools, all on the `chip` machine: the `signoff` command (the project's sign-off),
+OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, OpenROAD, Yosys with `read_slang`,
+Verilator 5, Icarus Verilog, KLayout, GNU make.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state check, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make bench` | `signoff run signoff/bisha_dpd.toml --only lock,design,bench,coverage,mutants` |
+| `make fourstate` | four-state Icarus simulation of the reset and clock start-up |
+| `make place`, `make report` | the flow through detailed placement, and the placed timing report and picture |
+| `make checks-placed` | the project's own checks on the placed database |
+
+`build/` holds every result and is rebuilt by `make` from the committed files; a stage is redone
+when the content of its inputs changes.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with clocking, reset, floorplan and derived budgets.
+- `doc/interface.rst`: ports, registers, packets, number formats and arithmetic, reset edges,
+  and the outcome wherever requests meet.
+- `doc/design_review.rst`: the review table.
+- `doc/verification.rst`: the testbench runs, the four-state check, coverage, mutants and the
+  project's own sign-off scripts.
+- `doc/integration.rst`: integration notes.
+- `runs/`: the run table and a record of each run that decided something.
