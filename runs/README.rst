@@ -1,8 +1,7 @@
 Runs
 ====
 
-Each run goes through ``make`` with the flow's own scripts and settings, on eight threads. Timing
-is at the SS corner in functional mode (``sdc/bisha_dpd_func.sdc``), with the scan flops, clock
+Each run goes through ``make`` with the flow's own scripts and settings, on eight threads. Timing is at the SS corner in functional mode (``sdc/bisha_dpd_func.sdc``), with the scan flops, clock
 gates, 5% derates and the clock uncertainties in, and ideal clocks, since no run has a clock tree
 yet. Hold is the worst ideal-clock hold slack at FF, which the clock tree and hold repair will
 change. Overflow is the global placer's estimate of congested routing tiles. Area is the cell
@@ -12,7 +11,7 @@ area after placement, taps included, macros excluded.
    :header-rows: 1
 
    * - run
-     - RTL, TAPS
+     - TAPS
      - stage reached
      - clk_dpd WNS / TNS (ps)
      - clk_obs WNS / TNS (ps)
@@ -23,7 +22,7 @@ area after placement, taps included, macros excluded.
      - utilization
      - cells, synthesis / placed
    * - r01
-     - 05:42, 3
+     - 3
      - floorplan
      -
      -
@@ -34,7 +33,7 @@ area after placement, taps included, macros excluded.
      - 54.0% at the swap
      - 72,188 / -
    * - r02
-     - 06:08, 3
+     - 3
      - detailed placement, setup repair
      - +0.4 / 0
      - +18.2 / 0
@@ -45,7 +44,7 @@ area after placement, taps included, macros excluded.
      - 54.0% / 53.7%
      - 69,491 / 70,980
    * - r03
-     - 06:40, 3
+     - 3
      - detailed placement, setup repair
      - +8.1 / 0
      - +23.5 / 0
@@ -55,6 +54,41 @@ area after placement, taps included, macros excluded.
      - 9,075
      - 54.0% / 52.9%
      - 69,356 / 69,193
+   * - r04
+     - 2
+     - detailed placement, setup repair
+     - -10.1 / -28.1
+     - +0.8 / 0
+     - +564 / 0
+     - -14.4
+     - 571 tiles (1.09%)
+     - 7,735
+     - 54.0% / 53.4%
+     - 57,924 / 58,644
+   * - r05
+     - 2
+     - detailed placement, setup repair
+     - -30.5 / -553
+     - +43.1 / 0
+     - +495 / 0
+     - -14.5
+     - 613 tiles (1.17%)
+     - 7,821
+     - 54.0% / 53.9%
+     - 57,924 / 59,482
+   * - r06
+     - 2
+     - detailed placement, setup repair
+     - +1.5 / 0
+     - +9.0 / 0
+     - +553 / 0
+     - -14.7
+     - 243 tiles (0.46%)
+     - 7,694
+     - 54.0% / 53.1%
+     - 57,924 / 58,063
 
 Records: ``r01.rst`` (the first count, constant rows in the compressor trees), ``r02.rst`` (the
-first placement, the ``test_mode`` budget), ``r03.rst`` (the index unit at the wrong end).
+first placement, the ``test_mode`` budget), ``r03.rst`` (the index unit at the wrong end),
+``r04.rst`` and ``r05.rst`` (regions for the index and packet units, given up), ``r06.rst`` (the
+two-tap placed result, with its layout picture ``r06_placed.png``).

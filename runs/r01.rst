@@ -48,7 +48,7 @@ The floorplan's tie repair reported::
 
    [INFO RSZ-0042] Inserted 3701 tie TIELOx1_ASAP7_75t_L instances.
 
-Of these ties, 3,460 drive full-adder and XNOR inputs inside the ``row_compressor`` instances
+Of these ties, about 3,400 drive full-adder and XNOR inputs inside the ``row_compressor`` instances
 (2,028 in the complex multipliers' ``tree_i`` and ``tree_q``, 694 in the two ``position_tree``
 instances, 390 in the interpolation trees). The trees are handed zero rows, and with every
 module kept in synthesis the constants could not be folded. The fix is to flatten the

@@ -8,31 +8,31 @@ captures 128 input and 128 feedback samples, and adapts the tables with a low-co
 normalized LMS pass. Tables, registers and captures are reached through an in-band packet port.
 The block is one flat level, `bisha_dpd`, with six register-file macros at `TAPS` = 2.
 
-![placed layout, run r04](runs/r04_placed.png)
+![placed layout, run r06](runs/r06_placed.png)
 
-The picture is the placed design of run r04 (254.99 x 63.99 um core, macros dark), coloured by
-unit: the input and index logic at the west end, the actuator under the gain banks, the LMS
-engine and packet unit to the east.
+The picture is the placed design of run r06 (254.99 x 63.99 um core, macros dark), coloured by
+unit, with the gain banks and the actuator in the west half and the capture buffer, the master
+table, the LMS engine and the packet unit to the east.
 
 ## Status
 
 Placed, not routed, not signed off. The RTL, the reference model and the testbench are complete
-at full size and pass; the flow runs through detailed placement with placed timing at SS within
-about 1.3% of the period. The clock tree, routing, GDS and the full sign-off run are the next work.
-Figures come from commit `FIGURES_COMMIT` unless a row names another.
+at full size and pass; the flow runs through detailed placement with placed setup met at SS on
+every clock (ideal clocks). The clock tree, routing, GDS and the full sign-off run are the next work.
+Figures come from commit `40614f4` (RTL of commit `7f04c85`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | 1 sample per `clk_dpd` cycle | 1000 samples per 1000 cycles | bench `workload` |
 | actuator latency | fixed, at most 20 cycles | 18 cycles | bench `workload` |
 | LMS pass | one entry per `clk_obs` cycle, 2 x 128 x TAPS | 512 cycles at TAPS = 2 | bench `workload` |
-| instances | about 52,000 | 57,924 cells at synthesis, 58,644 instances placed | r04 |
-| macros | 6 to 9 (TAPS 2 to 3) | 6 | r04 |
-| outline | 4:1 strip | 254.99 x 63.99 um (3.98:1) | r04 |
-| starting utilization | 54% | 54.0% at the scan swap | r04 |
-| placed setup at SS, clk_dpd | within about 5% (41 ps) before the tree | WNS -10.1 ps, TNS -28.1 ps | r04 |
-| placed setup at SS, clk_obs / clk_cfg | within about 5% | +0.8 ps / +564 ps | r04 |
-| SLVT share | at most 28% | 0.1% | r04 |
+| instances | about 52,000 | 57,924 cells at synthesis, 58,063 instances placed | r04, r06 |
+| macros | 6 to 9 (TAPS 2 to 3) | 6 | r06 |
+| outline | 4:1 strip | 254.99 x 63.99 um core (3.98:1) | r06 |
+| starting utilization | 54% | 54.0% at the scan swap, 53.1% placed | r06 |
+| placed setup at SS, clk_dpd | within about 5% (41 ps) before the tree | WNS +1.5 ps, TNS 0 | r06 |
+| placed setup at SS, clk_obs / clk_cfg | within about 5% | +9.0 ps / +553 ps | r06 |
+| SLVT share | at most 28% | 0.0% | r06 |
 | coverage | 90% lines and branches | 99.8% lines, 98.8% branches | `make bench` |
 | mutants | 85% of 30, 70% of 20 control | 27 of 30, 15 of 20 | `make bench` |
 | setup and hold after the tree, every clock pair | positive at SS and FF | not run yet | |
@@ -44,8 +44,10 @@ Open items:
 
 - Clock tree, timing repair after the tree, routing, fill, GDS and `signoff run` in full (both
   modes, SS, TT and FF) have not run on this design yet.
-- Placed timing at SS misses on five `clk_dpd` endpoints by up to 10.1 ps, inside the index unit
-  (run r04). Hold at FF with ideal clocks is -14.4 ps, which hold repair after the tree addresses.
+- Hold at FF with ideal clocks is -14.7 ps (run r06), which hold repair after the tree addresses.
+- The placer puts the index unit and the actuator shadows beside the register file at the east
+  end, not under the `in_*` pins; holding them at the west end by regions cost 10 to 30 ps and
+  routing room (runs r04, r05), so the default run has no regions.
 - Eight mutants survive the bench; each is listed with its reason in `doc/verification.rst`.
 - The locked limits give `cells = 104000`, twice the specification's 52,000 instances; the
   bound it sets on the synthesized netlist is looser than the specification, not tighter.
