@@ -95,3 +95,4 @@ clean-flow:
 
 include mk/test.mk
 include mk/checks.mk
+include mk/route.mk

@@ -87,8 +87,21 @@ area after placement, taps included, macros excluded.
      - 7,694
      - 54.0% / 53.1%
      - 57,924 / 58,063
+   * - f01
+     - 2
+     - global route (from r04's placement), clock tree, setup and hold repair
+     - -128.0 / -
+     - -196.1 / -
+     - +388.8 / -
+     - -9.4
+     - 0
+     - 8,322
+     - 54.0% / 56.9%
+     - 57,924 / 64,981
 
 Records: ``r01.rst`` (the first count, constant rows in the compressor trees), ``r02.rst`` (the
 first placement, the ``test_mode`` budget), ``r03.rst`` (the index unit at the wrong end),
 ``r04.rst`` and ``r05.rst`` (regions for the index and packet units, given up), ``r06.rst`` (the
-two-tap placed result, with its layout picture ``r06_placed.png``).
+two-tap placed result, with its layout picture ``r06_placed.png``), ``f01.rst`` (the first clock
+tree and global route). f01's figures are after global routing, with propagated clocks and the
+flow's constraints (``sdc/bisha_dpd_flow.sdc``), and its overflow is the global router's.

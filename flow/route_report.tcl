@@ -1,0 +1,22 @@
+# slack per clock after global routing
+# setup at the slow corner, hold at both, from global-route parasitics
+proc worst_slack {clock corner side} {
+  set paths [find_timing_paths -path_group $clock -corner $corner -path_delay $side -group_path_count 1]
+  if {$paths eq ""} {
+    return NA
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+set summary [open $::env(REPORTS_DIR)/global_route_summary.txt w]
+foreach clock {clk_dpd clk_obs clk_cfg scan_clk} {
+  set line [format "%s setup_slow %s hold_slow %s hold_fast %s" $clock [worst_slack $clock slow max] \
+    [worst_slack $clock slow min] [worst_slack $clock fast min]]
+  puts $line
+  puts $summary $line
+}
+close $summary
+report_tns -digits 1
+report_checks -path_delay max -corner slow -group_path_count 2 -digits 1 -format full_clock_expanded \
+  > $::env(REPORTS_DIR)/global_route_timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 2 -digits 1 >> $::env(REPORTS_DIR)/global_route_timing.rpt

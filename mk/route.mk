@@ -1,0 +1,37 @@
+ORFS_ROUTE := $(subst /flow/config.mk,/flow/config_route.mk,$(ORFS))
+route_settings = $(shell sed -n '/^# $(1)$$/,/^$$/p' flow/config_route.mk)
+
+# the clock tree starts from the variant's placed database, which is built first if it is missing
+PLACED_HASH      := $(firstword $(shell cat $(RESULTS_DIR)/3_place.odb 2>/dev/null | sha256sum))
+CTS_HASH         := $(call hash,flow/cts_prepare.tcl flow/cts.tcl flow/hold.tcl flow/parasitics.tcl,\
+                      $(PLACED_HASH) $(call route_settings,clock tree))
+GLOBALROUTE_HASH := $(call hash,flow/route_report.tcl,$(CTS_HASH) $(call route_settings,routing))
+ROUTE_HASH       := $(GLOBALROUTE_HASH)
+FINAL_HASH       := $(call hash,flow/upper_layer_rc.tcl flow/final_image.py,$(ROUTE_HASH))
+SIGNOFF_OUT      ?= build/signoff/full
+
+.PHONY: cts globalroute route final signoff-full
+
+# hold is repaired in a session of its own with the fast corner alone, see flow/cts.tcl
+cts: $(if $(wildcard $(RESULTS_DIR)/3_place.odb),,place)
+	$(call stage,cts,$(CTS_HASH),$(RESULTS_DIR)/4_cts.odb,\
+	  $(ORFS_ROUTE) do-4_1_cts do-4_cts && \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast)
+
+# detailed routing is started only after the global route's overflow and timing are read
+globalroute: cts
+	$(call stage,globalroute,$(GLOBALROUTE_HASH),$(RESULTS_DIR)/5_1_grt.odb,\
+	  $(ORFS_ROUTE) do-5_1_grt)
+
+route: globalroute
+	$(call stage,route,$(ROUTE_HASH),$(RESULTS_DIR)/5_route.odb,\
+	  $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: route
+	$(call stage,final,$(FINAL_HASH),$(RESULTS_DIR)/6_final.gds,\
+	  $(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	  klayout -zz -rd gds_path=$(RESULTS_DIR)/6_final.gds -rd png_path=$(REPORTS_DIR)/routed.png \
+	    -rd width=1400 -rd height=380 -r flow/final_image.py)
+
+signoff-full: final
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)
