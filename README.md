@@ -35,15 +35,21 @@ Figures come from commit `40614f4` (RTL of commit `7f04c85`).
 | SLVT share | at most 28% | 0.0% | r06 |
 | coverage | 90% lines and branches | 99.8% lines, 98.8% branches | `make bench` |
 | mutants | 85% of 30, 70% of 20 control | 27 of 30, 15 of 20 | `make bench` |
-| setup and hold after the tree, every clock pair | positive at SS and FF | not run yet | |
-| skew, insertion delay | 80 ps; 350 ps and 420 ps | not run yet | |
+| setup and hold after the tree, every clock pair | positive at SS and FF | setup -196 ps, hold -99 ps after global route (missed) | f01 |
+| skew, insertion delay | 80 ps; 350 ps and 420 ps | 104 / 166 / 70 ps; 608 / 629 / 546 ps (missed) | f01 |
 | static IR drop | at most 2.5% per rail | not run yet | |
 | DRC, LVS, antenna | clean | not run yet | |
 
 Open items:
 
-- Clock tree, timing repair after the tree, routing, fill, GDS and `signoff run` in full (both
-  modes, SS, TT and FF) have not run on this design yet.
+- The first pass through the clock tree (run f01, from the placed database of r04) reached
+  global route with no overflow, but misses timing after it: setup at SS -128 ps on `clk_dpd`
+  and -196 ps on `clk_obs`, hold at SS down to -63 ps, clock insertion about 600 ps against
+  350 ps and 420 ps, skew 104 ps on `clk_dpd` and 166 ps on `clk_obs`. Detailed routing, fill,
+  GDS and `signoff run` in full (both modes, SS, TT and FF) have not run yet. The causes and the
+  next changes are in `runs/f01.rst`: the root mux's inferred clock-gating check, the LMS clock
+  gate's enable path (-162 ps with real clocks), and balancing that delays `clk_dpd` to meet the
+  divided clocks.
 - Hold at FF with ideal clocks is -14.7 ps (run r06), which hold repair after the tree addresses.
 - The placer puts the index unit and the actuator shadows beside the register file at the east
   end, not under the `in_*` pins; holding them at the west end by regions cost 10 to 30 ps and
@@ -64,7 +70,9 @@ Verilator 5, Icarus Verilog, KLayout, GNU make.
 | `make bench` | `signoff run signoff/bisha_dpd.toml --only lock,design,bench,coverage,mutants` |
 | `make fourstate` | four-state Icarus simulation of the reset and clock start-up |
 | `make place`, `make report` | the flow through detailed placement, and the placed timing report and picture |
-| `make checks-placed` | the project's own checks on the placed database |
+| `make cts`, `make globalroute` | the clock tree with setup and hold repair, and global routing |
+| `make route`, `make final`, `make signoff-full` | detailed routing, fill and GDS, and `signoff run` in full (not yet run) |
+| `make checks-placed`, `make checks-routed` | the project's own checks on the placed or routed database |
 
 `build/` holds every result and is rebuilt by `make` from the committed files; a stage is redone
 when the content of its inputs changes.
