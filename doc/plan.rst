@@ -529,7 +529,13 @@ Synthesis maps flops to DFFHQN, an odb script swaps them for SDFH after the
 floorplan, and the chains are stitched by location after global placement. The
 chains invert, because SDFH has only a QN output. The clock gates on the LMS,
 capture and packet logic are ``clock_gate`` wrappers whose test enable is
-``scan_en``. The divider gates take ``test_mode`` as their test enable. The macros
+``scan_en``. The divider gates take ``test_mode`` as their test enable. Each gate's
+enable is built from register outputs, because the gate's clock pin sits at the
+head of its subtree and a late enable has less than a cycle. The LMS engine's gate
+is open while a capture that requests an update is running and while a table access
+request is held, so that neither the pass start, which follows the last feedback
+sample, nor the access decode lies on its enable path (run f01 measured that path
+at -162 ps after the tree). The macros
 are not in the chains. Their write enables toggle during shift, and table
 contents are lost in scan test.
 

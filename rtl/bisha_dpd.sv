@@ -79,6 +79,7 @@ module bisha_dpd #(
   logic                capture_abandon_reset;
   logic                capture_abandon_gap;
   logic                pass_start;
+  logic                pass_pending;
   logic                pass_active;
   logic                pass_done;
   logic                pass_abandon;
@@ -281,6 +282,7 @@ module bisha_dpd #(
     .abandon_reset  (capture_abandon_reset),
     .abandon_gap    (capture_abandon_gap),
     .pass_start     (pass_start),
+    .pass_pending   (pass_pending),
     .read_enable    (capture_ren),
     .read_address   (capture_raddr),
     .read_data      (capture_rdata)
@@ -299,6 +301,7 @@ module bisha_dpd #(
     .comp_slope      (comp_slope),
     .comp_base       (comp_base),
     .pass_start      (pass_start),
+    .pass_pending    (pass_pending),
     .pass_active     (pass_active),
     .pass_done       (pass_done),
     .pass_abandon    (pass_abandon),
@@ -306,6 +309,7 @@ module bisha_dpd #(
     .capture_ren     (lms_capture_ren),
     .capture_raddr   (lms_capture_raddr),
     .capture_rdata   (capture_rdata),
+    .access_request  (access_request),
     .table_write     (table_write),
     .table_read      (table_read),
     .table_tap       (table_tap),

@@ -27,6 +27,7 @@ module capture_unit (
   output              abandon_reset,
   output              abandon_gap,
   output              pass_start,
+  output              pass_pending,
 
   input               read_enable,
   input        [6:0]  read_address,
@@ -132,6 +133,9 @@ module capture_unit (
 
   // the pass starts at the edge where the capture ends, so the ports never look free between them
   assign pass_start = fill_done && !reset_abandon && !gap_abandon && update_requested;
+
+  // register outputs only: holds whenever pass_start can rise, for the LMS engine's clock gate
+  assign pass_pending = capture_active && update_requested;
 
   always_ff @(posedge clk_obs) begin
     if (!obs_rst_n) begin

@@ -15,6 +15,7 @@ module lms_engine #(
   input        [8*14-1:0]    comp_base,
 
   input                      pass_start,
+  input                      pass_pending,
   output logic               pass_active,
   output                     pass_done,
   output                     pass_abandon,
@@ -24,6 +25,7 @@ module lms_engine #(
   output logic [6:0]         capture_raddr,
   input        [63:0]        capture_rdata,
 
+  input                      access_request,
   input                      table_write,
   input                      table_read,
   input        [1:0]         table_tap,
@@ -297,7 +299,11 @@ module lms_engine #(
       access_busy <= {access_busy[0], table_write | table_read};
   end
 
-  assign clock_enable = pass_start | pass_active | table_write | table_read | (|access_busy)
+  // The enable is built from register outputs alone, because the gate's clock pin sits at
+  // the head of the engine's subtree and leaves a late-arriving enable less than a cycle.
+  // pass_pending holds whenever pass_start can rise and access_request whenever table_write
+  // or table_read can, so the engine sees every edge it saw before, and some idle ones more.
+  assign clock_enable = pass_pending | pass_active | access_request | (|access_busy)
                       | !rst_n | adapt_reset;
 
   clock_gate engine_gate (
