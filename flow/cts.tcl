@@ -214,9 +214,11 @@ proc report_trees {title} {
 }
 
 # branch balance
-# the cascaded gates put 30 to 40 ps each, and the divided trees a long haul, ahead of their
-# registers, so every group of registers below one gate gets delay buffers at the heads of its
-# subtrees, in two passes, towards the latest group's mean as built, and never past it
+# the cascaded gates put 30 to 40 ps each ahead of their registers, so every group of registers
+# below one gate of a divided clock gets delay buffers at the heads of its subtrees, in two
+# passes, towards the mean of the latest group of the same clock as built, and never past it.
+# clk_dpd is never delayed: in run f01 balancing it towards the divided clocks raised its
+# insertion from 348 to 608 ps and its skew from 39 to 104 ps.
 proc group_of {iterm} {
   set net [$iterm getNet]
   while {1} {
@@ -275,23 +277,172 @@ proc group_arrivals {} {
   foreach pin [all_registers -clock_pins -clock clk_dpd] {
     set iterm [sta::sta_to_db_pin $pin]
     if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      dict lappend groups [group_of $iterm] [get_property $pin arrival_max_rise]
+      set group [group_of $iterm]
+      dict lappend groups $group [get_property $pin arrival_max_rise]
+      dict set ::group_domain $group [domain_of [$iterm getName]]
     }
   }
   return $groups
 }
+set ::group_domain [dict create]
 
 set report [report_trees "trees as built, slow corner, ps"]
+
+proc tree_nets {net_name} {
+  set nets [list $net_name]
+  set pending [list $net_name]
+  while {[llength $pending] > 0} {
+    set net [[ord::get_db_block] findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+        continue
+      }
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets [$output getName]
+        lappend pending [$output getName]
+      }
+    }
+  }
+  return $nets
+}
+
+proc top_net {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc net_arrival {net x y} {
+  set arrivals {}
+  set nearest 1e12
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || ![dict exists $::clock_pins [$load getName]]} {
+      continue
+    }
+    lassign [$load getAvgXY] found lx ly
+    set nearest [expr {min($nearest, abs($lx - $x) + abs($ly - $y))}]
+    lappend arrivals [get_property [dict get $::clock_pins [$load getName]] arrival_max_rise]
+  }
+  if {[llength $arrivals] == 0} {
+    return {}
+  }
+  return [list [mean $arrivals] [expr {$nearest / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+}
+
+# clock gates below the divider gates
+# the tree builder clocks every gate as late as a register of the tree above it, so each
+# level of gating adds a gate and a subtree: in the first try of this run the registers below
+# the LMS engine's gate arrived up to 296 ps after the other clk_obs registers. Each gate whose
+# registers arrive later than those hanging straight on its clock's own tree moves its clock
+# pin up the tree above it, to the net within 60 um whose loads arrive closest to that much
+# earlier. Parents go first, in two passes.
+proc gate_depth {inst} {
+  set depth 0
+  set net [top_net [[$inst findITerm CLK] getNet]]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+      return $depth
+    }
+    incr depth
+    set net [top_net [[[$driver getInst] findITerm CLK] getNet]]
+  }
+}
+
+set divider_gates {clocks/obs_gate/gate_cell clocks/cfg_gate/gate_cell}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]] && [$inst getName] ni $divider_gates} {
+    lappend gates [list [gate_depth $inst] [$inst getName]]
+  }
+}
+set gates [lsort -integer -index 0 $gates]
+set moved_gates 0
+foreach pass {1 2} {
+  map_clock_pins
+  set groups [group_arrivals]
+  # the registers straight on each clock's own tree
+  set direct [dict create]
+  dict for {group arrivals} $groups {
+    set driver [[$block findNet $group] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set name [[$driver getInst] getName]
+    if {$name in $divider_gates || ![regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+      dict set direct [dict get $::group_domain $group] [mean $arrivals]
+    }
+  }
+  foreach entry $gates {
+    set inst [$block findInst [lindex $entry 1]]
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL" || ![dict exists $groups [$output getName]]} {
+      continue
+    }
+    set clock [dict get $::group_domain [$output getName]]
+    if {![dict exists $direct $clock]} {
+      continue
+    }
+    set shift [expr {[mean [dict get $groups [$output getName]]] - [dict get $direct $clock]}]
+    if {$shift < 15.0} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set now [arrival_of [$clock_pin getName]]
+    set wanted [expr {$now - $shift}]
+    lassign [$clock_pin getAvgXY] found gx gy
+    set best {}
+    foreach candidate [tree_nets [[top_net [$clock_pin getNet]] getName]] {
+      set measured [net_arrival [$block findNet $candidate] $gx $gy]
+      if {$measured eq "" || [lindex $measured 1] > 60.0} {
+        continue
+      }
+      set distance [expr {abs([lindex $measured 0] - $wanted)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $candidate [lindex $measured 0]]
+      }
+    }
+    if {$best ne "" && [lindex $best 1] ne [[$clock_pin getNet] getName]} {
+      $clock_pin disconnect
+      $clock_pin connect [$block findNet [lindex $best 1]]
+      incr moved_gates
+      lappend report [format "  pass %d: gate %s (%s) late by %.1f, clock pin from %.1f to %s (loads at %.1f)" \
+        $pass [$inst getName] $clock $shift $now [lindex $best 1] [lindex $best 2]]
+    }
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 961 "Moved $moved_gates gate clock pins up their trees."
+map_clock_pins
+set report [concat $report [report_trees "trees with the gates moved up, slow corner, ps"]]
 set groups [group_arrivals]
 set means [dict create]
 dict for {group arrivals} $groups {
   dict set means $group [mean $arrivals]
 }
-set target [tcl::mathfunc::max {*}[dict values $means]]
+set targets [dict create]
+dict for {group value} $means {
+  set clock [dict get $::group_domain $group]
+  if {![dict exists $targets $clock] || [dict get $targets $clock] < $value} {
+    dict set targets $clock $value
+  }
+}
 set delay_cells 0
 foreach pass {20.0 17.0} {
   set inserted 0
   dict for {group value} $means {
+    set clock [dict get $::group_domain $group]
+    if {$clock eq "clk_dpd"} {
+      continue
+    }
+    set target [dict get $targets $clock]
     set count [expr {int(floor(($target - $value) / $pass))}]
     if {$target - $value <= 10.0 || $count < 1} {
       continue
@@ -321,28 +472,8 @@ foreach group [lsort [dict keys $means]] {
 utl::info FLW 953 "Inserted $delay_cells delay buffers at the heads of the subtrees."
 
 # register-file clock pins
-# each pin goes on the net of its own tree, with a load within 40 um or 20 um past the nearest,
-# whose loads arrive closest to 30 ps ahead of the registers of its clock within 30 um of the pin
-proc tree_nets {net_name} {
-  set nets [list $net_name]
-  set pending [list $net_name]
-  while {[llength $pending] > 0} {
-    set net [[ord::get_db_block] findNet [lindex $pending 0]]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [$master getName]]} {
-        continue
-      }
-      set output [[[$iterm getInst] findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend nets [$output getName]
-        lappend pending [$output getName]
-      }
-    }
-  }
-  return $nets
-}
+# each pin gets a buffer of its own, fed from the net of its own tree that is expected to bring
+# the pin closest to 30 ps ahead of the registers of its clock within 30 um of the pin
 
 proc nearby_arrivals {clock x y} {
   set radius [expr {30 * [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -359,6 +490,58 @@ proc nearby_arrivals {clock x y} {
   }
   return $arrivals
 }
+
+# divider gates
+# each divided tree starts at its gate, which the tree builder clocks as late as a register, so
+# the divided registers arrive a gate and a subtree after clk_dpd's (about 150 ps in run f01).
+# Each divider gate's clock pin moves up the clk_dpd tree, to the net within 60 um whose loads
+# arrive closest to that much earlier, so the divided means come near clk_dpd's.
+
+
+map_clock_pins
+set dpd_mean [mean [flop_arrivals clk_dpd]]
+set gate_lines {}
+foreach {clock gate_name} {clk_obs clocks/obs_gate/gate_cell clk_cfg clocks/cfg_gate/gate_cell} {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    utl::error FLW 960 "No divider gate $gate_name."
+  }
+  set clock_pin [$gate findITerm CLK]
+  set shift [expr {[mean [flop_arrivals $clock]] - $dpd_mean}]
+  set now [arrival_of [$clock_pin getName]]
+  set wanted [expr {$now - $shift}]
+  lassign [$clock_pin getAvgXY] found gx gy
+  set best {}
+  foreach candidate [tree_nets [[top_net [$clock_pin getNet]] getName]] {
+    # not the nets ahead of the tree builder's first buffer: a gate there adds a long wire to
+    # the root and delays all of clk_dpd (by 58 ps in the second try of this run)
+    set driver [[$block findNet $candidate] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set measured [net_arrival [$block findNet $candidate] $gx $gy]
+    if {$measured eq "" || [lindex $measured 1] > 60.0} {
+      continue
+    }
+    set distance [expr {abs([lindex $measured 0] - $wanted)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $candidate [lindex $measured 0]]
+    }
+  }
+  if {$best ne "" && [lindex $best 1] ne [[$clock_pin getNet] getName]} {
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet [lindex $best 1]]
+  }
+  lappend gate_lines [format "  %s gate %s: clock pin at %.1f, wanted %.1f (divided mean %.1f over clk_dpd's), moved to %s (loads at %s)" \
+    $clock $gate_name $now $wanted $shift [expr {$best eq "" ? "none" : [lindex $best 1]}] \
+    [expr {$best eq "" ? "-" : [format %.1f [lindex $best 2]]}]]
+}
+estimate_parasitics -placement
+map_clock_pins
+foreach line $gate_lines {
+  puts $line
+}
+set report [concat $report $gate_lines [report_trees "trees with the divider gates moved, slow corner, ps"]]
 
 map_clock_pins
 set macro_lines {}
@@ -388,44 +571,69 @@ foreach entry $::macro_clock_pins {
   if {[llength $fanin] == 0} {
     set fanin [flop_arrivals $clock]
   }
+  # 30 ps ahead of the registers
   set target [expr {[mean $fanin] - 30.0}]
 
   set candidates {}
   foreach candidate [tree_nets $net_name] {
+    if {[string match clock_delay_* $candidate]} {
+      continue
+    }
     set arrivals {}
     set nearest 1e9
+    set tap {}
     foreach load [[$block findNet $candidate] getITerms] {
       if {![$load isInputSignal] || ![dict exists $::clock_pins [$load getName]]} {
         continue
       }
       lassign [$load getAvgXY] found lx ly
-      set nearest [expr {min($nearest, (abs($lx - $px) + abs($ly - $py)) / double($dbu))}]
+      set distance [expr {(abs($lx - $px) + abs($ly - $py)) / double($dbu)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set tap [list $lx $ly]
+      }
       lappend arrivals [get_property [dict get $::clock_pins [$load getName]] arrival_max_rise]
     }
     if {[llength $arrivals] > 0} {
-      lappend candidates [list $nearest [mean $arrivals] $candidate]
+      # the pin's own buffer sits at the net's load nearest to the pin and drives the wire
+      # from there: about 20 ps, and about 0.35 ps a um of wire at the slow corner
+      set predicted [expr {[mean $arrivals] + 20.0 + 0.35 * $nearest}]
+      lappend candidates [list [expr {abs($predicted - $target)}] $candidate $tap $predicted]
     }
   }
-  set closest [lindex [lsort -real -index 0 $candidates] 0 0]
-  set near {}
-  foreach candidate $candidates {
-    lassign $candidate distance arrival name
-    if {$distance <= max(40.0, $closest + 20.0)} {
-      lappend near [list [expr {abs($arrival - $target)}] $name]
-    }
-  }
-  set candidates $near
+  # In the earlier tries of this run the buffer stood beside the pin, fed over a long wire from
+  # the net, and the clk_obs pins of the bank macros came out up to 140 ps late, which cost
+  # about 600 more hold buffers than run f02's first tree; a buffer beside the pin fed from a
+  # nearby net slowed that net's own registers instead.
   set best [lindex [lsort -real -index 0 $candidates] 0]
-  $iterm connect [$block findNet [lindex $best 1]]
-  lappend placed [list $inst_name $pin $clock $fanin]
+  set index 0
+  while {[$block findInst clock_macro_$index] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clock_macro_$index]
+  set output [odb::dbNet_create $block clock_macro_${index}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet [lindex $best 1]]
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  lassign [lindex $best 2] bx by
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+  lappend placed [list $inst_name $pin $clock $fanin clock_macro_${index}_net]
 }
 estimate_parasitics -placement
 map_clock_pins
 foreach entry $placed {
-  lassign $entry inst_name pin clock fanin
-  set iterm [[$block findInst $inst_name] findITerm $pin]
-  lappend macro_lines [format "  %s/%s %s on %s: arrival %.1f, registers %.1f (%d)" $inst_name $pin \
-    $clock [[$iterm getNet] getName] [arrival_of $inst_name/$pin] [mean $fanin] [llength $fanin]]
+  lassign $entry inst_name pin clock fanin net_name
+  set arrival NA
+  foreach sta_pin [get_pins -of_objects [get_nets $net_name]] {
+    if {[get_property $sta_pin direction] eq "input"} {
+      set arrival [format %.1f [get_property $sta_pin arrival_max_rise]]
+    }
+  }
+  set feed [[[[$block findInst [string map {_net ""} $net_name]] findITerm A] getNet] getName]
+  lappend macro_lines [format "  %s/%s %s by %s from %s: arrival %s, registers %.1f (%d)" $inst_name $pin \
+    $clock [string map {_net ""} $net_name] $feed $arrival [mean $fanin] [llength $fanin]]
 }
 foreach line $macro_lines {
   puts $line

@@ -15,3 +15,39 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 951 "Took [llength $::macro_clock_pins] register-file clock pins off the clock nets."
+
+# divider gates
+# the placer keeps each divider gate beside the divider at the clock root, while its registers
+# spread over the block, so the gated tree began with a long wire (about 100 ps in the first
+# tree of this run). Each divider gate moves to the middle of its clock's registers before the
+# tree is built; cts.tcl then hangs its clock pin on the clk_dpd tree there.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach {clock gate_name} {clk_obs clocks/obs_gate/gate_cell clk_cfg clocks/cfg_gate/gate_cell} {
+  set gate [[ord::get_db_block] findInst $gate_name]
+  if {$gate eq "NULL"} {
+    utl::error FLW 962 "No divider gate $gate_name."
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 963 "No registers found on $clock."
+  }
+  lassign [$gate getLocation] old_x old_y
+  $gate setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+  $gate setPlacementStatus PLACED
+  utl::info FLW 964 [format "Moved %s from (%.1f, %.1f) to the middle of %d %s registers (%.1f, %.1f) um." \
+    $gate_name [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] $count $clock \
+    [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+}
+detailed_placement

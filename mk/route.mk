@@ -3,20 +3,24 @@ route_settings = $(shell sed -n '/^# $(1)$$/,/^$$/p' flow/config_route.mk)
 
 # the clock tree starts from the variant's placed database, which is built first if it is missing
 PLACED_HASH      := $(firstword $(shell cat $(RESULTS_DIR)/3_place.odb 2>/dev/null | sha256sum))
-CTS_HASH         := $(call hash,flow/cts_prepare.tcl flow/cts.tcl flow/hold.tcl flow/parasitics.tcl,\
+CTS_HASH         := $(call hash,flow/cts_prepare.tcl flow/cts.tcl flow/hold.tcl flow/setup.tcl flow/parasitics.tcl,\
                       $(PLACED_HASH) $(call route_settings,clock tree))
 GLOBALROUTE_HASH := $(call hash,flow/route_report.tcl,$(CTS_HASH) $(call route_settings,routing))
-ROUTE_HASH       := $(GLOBALROUTE_HASH)
+# detailed routing runs on a fixed twelve threads, with nothing else running beside it
+ROUTE_CORES      := 12
+ROUTE_HASH       := $(call hash,/dev/null,$(GLOBALROUTE_HASH) $(ROUTE_CORES))
 FINAL_HASH       := $(call hash,flow/upper_layer_rc.tcl flow/final_image.py,$(ROUTE_HASH))
 SIGNOFF_OUT      ?= build/signoff/full
 
 .PHONY: cts globalroute route final signoff-full
 
-# hold is repaired in a session of its own with the fast corner alone, see flow/cts.tcl
+# hold is repaired in a session of its own with the fast corner alone, see flow/cts.tcl,
+# and setup once more after it with both corners, see flow/setup.tcl
 cts: $(if $(wildcard $(RESULTS_DIR)/3_place.odb),,place)
 	$(call stage,cts,$(CTS_HASH),$(RESULTS_DIR)/4_cts.odb,\
 	  $(ORFS_ROUTE) do-4_1_cts do-4_cts && \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast)
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast && \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/setup.tcl RUN_LOG_NAME_STEM=4_3_setup)
 
 # detailed routing is started only after the global route's overflow and timing are read
 globalroute: cts
@@ -25,7 +29,7 @@ globalroute: cts
 
 route: globalroute
 	$(call stage,route,$(ROUTE_HASH),$(RESULTS_DIR)/5_route.odb,\
-	  $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  $(ORFS_ROUTE) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: route
 	$(call stage,final,$(FINAL_HASH),$(RESULTS_DIR)/6_final.gds,\
@@ -35,3 +39,13 @@ final: route
 
 signoff-full: final
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)
+
+# every result from the committed files: the flow to GDS, the sign-off run in both modes at every
+# corner, and the project's own checks on the routed block; outside CI. Both parts always run,
+# and the target fails if either does.
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory checks-routed || status=1; \
+	exit $$status

@@ -22,6 +22,14 @@ model = ["tb/models/fakeregfile_32x46.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["clocks.dpd_sync.stage_first", "clocks.dpd_sync.stage_second", "clocks.obs_sync.stage_first",
+      "clocks.obs_sync.stage_second", "clocks.cfg_sync.stage_first", "clocks.cfg_sync.stage_second"]
+modes = ["func"]
+reason = "rst_n is asynchronous (Bisha-DPD interface, Reset and clock start-up); it clears the two-stage synchronizer of each clock, whose second stage resets its domain's logic through one register of that clock"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

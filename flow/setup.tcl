@@ -1,0 +1,24 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+
+# setup repair after the hold repair, with both corners loaded
+# the fast-corner hold session cannot see slow-corner setup, and in run f01 it put hold
+# buffers on setup-critical paths (the apply enable into the actuator shadows), so setup is
+# repaired once more here by sizing and buffering, before global routing
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+repair_timing_helper -setup
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
