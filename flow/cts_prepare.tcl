@@ -50,4 +50,43 @@ foreach {clock gate_name} {clk_obs clocks/obs_gate/gate_cell clk_cfg clocks/cfg_
     $gate_name [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] $count $clock \
     [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
 }
+
+# scan port buffers
+# the chains are stitched after the flow has buffered the ports, so a scan port could meet a
+# flop with no buffer between (sign-off's electrical check found scan_in[3], scan_in[7] and
+# scan_out[1] so in the first routed database of run f02). Each scan port that is not already
+# alone on a buffer gets one beside its pin.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_in* $name] && ![string match scan_out* $name]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer_name port_buffer_$port_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $buffer_name]
+  set inner [odb::dbNet_create $block ${buffer_name}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+global_connect
+utl::info FLW 965 "Added $port_buffers scan port buffers."
 detailed_placement

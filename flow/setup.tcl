@@ -11,7 +11,8 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
-repair_timing_helper -setup
+# no buffer removal: in run f02 it took out hold buffers, and hold then missed at sign-off
+repair_timing_helper -setup -skip_buffer_removal
 detailed_placement
 optimize_mirroring
 global_connect

@@ -47,5 +47,5 @@ signoff-full: final
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory checks-routed || status=1; \
+	$(MAKE) -k --no-print-directory checks-routed || status=1; \
 	exit $$status

@@ -18,12 +18,14 @@ area after placement, taps included, macros excluded.
      - clk_cfg WNS / TNS (ps)
      - hold at FF (ps)
      - overflow
+     - DRC markers
      - area (um2)
      - utilization
      - cells, synthesis / placed
    * - r01
      - 3
      - floorplan
+     -
      -
      -
      -
@@ -40,6 +42,7 @@ area after placement, taps included, macros excluded.
      - +539 / 0
      - -13.2
      - 113 tiles (0.18%)
+     -
      - 9,208
      - 54.0% / 53.7%
      - 69,491 / 70,980
@@ -51,6 +54,7 @@ area after placement, taps included, macros excluded.
      - +549 / 0
      - -14.5
      - 96 tiles (0.15%)
+     -
      - 9,075
      - 54.0% / 52.9%
      - 69,356 / 69,193
@@ -62,6 +66,7 @@ area after placement, taps included, macros excluded.
      - +564 / 0
      - -14.4
      - 571 tiles (1.09%)
+     -
      - 7,735
      - 54.0% / 53.4%
      - 57,924 / 58,644
@@ -73,6 +78,7 @@ area after placement, taps included, macros excluded.
      - +495 / 0
      - -14.5
      - 613 tiles (1.17%)
+     -
      - 7,821
      - 54.0% / 53.9%
      - 57,924 / 59,482
@@ -84,6 +90,7 @@ area after placement, taps included, macros excluded.
      - +553 / 0
      - -14.7
      - 243 tiles (0.46%)
+     -
      - 7,694
      - 54.0% / 53.1%
      - 57,924 / 58,063
@@ -95,9 +102,34 @@ area after placement, taps included, macros excluded.
      - +388.8 / -
      - -9.4
      - 0
+     -
      - 8,322
      - 54.0% / 56.9%
      - 57,924 / 64,981
+   * - r07
+     - 2
+     - detailed placement, setup repair (RTL of ``5da5d56``)
+     - +8.2 / 0
+     - +24.5 / 0
+     - +557 / 0
+     - -14.0
+     - -
+     -
+     - 7,636
+     - 54.2% / 52.8%
+     - 57,883 / 57,423
+   * - f02
+     - 2
+     - GDS and full sign-off (from r07's placement, first tree)
+     - -14.9 / -188 (16 endpoints)
+     - +105.9 / 0
+     - +393.3 / 0
+     - -61.0 (33 endpoints)
+     - 0
+     - 0 (router); DRC deck clean
+     - 8,123
+     - 54.2% / 56.2%
+     - 57,883 / 60,981 (sign-off's ``placed_cells``)
 
 Records: ``r01.rst`` (the first count, constant rows in the compressor trees), ``r02.rst`` (the
 first placement, the ``test_mode`` budget), ``r03.rst`` (the index unit at the wrong end),
