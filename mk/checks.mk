@@ -18,8 +18,8 @@ endef
 
 .PHONY: checks-placed checks-routed \
   check-scan-placed check-four-state-placed check-slvt-placed check-floorplan-placed check-cross-ratio-placed \
-  check-scan-routed check-four-state-routed check-clocks-routed check-slvt-routed check-floorplan-routed \
-  check-cross-ratio-routed
+  check-scan-routed check-four-state-routed check-clocks-routed check-clocks-routed-SS check-clocks-routed-FF \
+  check-slvt-routed check-floorplan-routed check-cross-ratio-routed
 
 # placed database
 # the clocks are ideal until the tree is built, so the clock report waits for the routed database
@@ -60,9 +60,11 @@ check-four-state-routed:
 	cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) scripts/four_state_netlist $(ROUTED_NETLIST) \
 	  $(CHECKS_DIR)/routed/four_state
 
-check-clocks-routed:
-	$(call openroad_check,clock_report.tcl,routed/clock_report_SS,ODB=$(ROUTED_ODB) CORNER=SS SPEF=$(ROUTED_SPEF))
-	$(call openroad_check,clock_report.tcl,routed/clock_report_FF,ODB=$(ROUTED_ODB) CORNER=FF SPEF=$(ROUTED_SPEF))
+# one target per corner, so that make -k runs both when one fails
+check-clocks-routed: check-clocks-routed-SS check-clocks-routed-FF
+
+check-clocks-routed-SS check-clocks-routed-FF: check-clocks-routed-%:
+	$(call openroad_check,clock_report.tcl,routed/clock_report_$*,ODB=$(ROUTED_ODB) CORNER=$* SPEF=$(ROUTED_SPEF))
 
 check-slvt-routed:
 	$(call openroad_check,slvt_share.tcl,routed/slvt_share,ODB=$(ROUTED_ODB))
