@@ -656,6 +656,8 @@ estimate_parasitics -placement
 # with both corners loaded, the divided clocks take the slow corner's latency up to their gates
 # at the fast corner too, and hold repair went after 2,594 endpoints that one corner at a time
 # would not show, so hold is repaired at the fast corner alone in flow/hold.tcl
+# 20 ps of margin: routing took 10 to 30 ps from the placed slack in runs f02 and f03
+set ::env(SETUP_SLACK_MARGIN) 20
 repair_timing_helper -setup
 detailed_placement
 optimize_mirroring

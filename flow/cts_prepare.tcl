@@ -90,3 +90,10 @@ foreach bterm [$block getBTerms] {
 global_connect
 utl::info FLW 965 "Added $port_buffers scan port buffers."
 detailed_placement
+
+# the moved divider gates left long wires on test_mode and the divider enables (sign-off found
+# 0.417 ns of slew on the gates' SE pins in run f03, limit 0.32 ns), so the design's slew,
+# capacitance and fan-out are repaired again here, ahead of the tree
+estimate_parasitics -placement
+repair_design
+detailed_placement

@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
-# hold repair at the fast corner alone
+# hold repair at one corner alone: make runs it with CORNERS=fast, then with CORNERS=slow
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]

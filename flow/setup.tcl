@@ -12,6 +12,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 # no buffer removal: in run f02 it took out hold buffers, and hold then missed at sign-off
+# 20 ps of margin: routing took 10 to 30 ps from the placed slack in runs f02 and f03
+set ::env(SETUP_SLACK_MARGIN) 20
 repair_timing_helper -setup -skip_buffer_removal
 detailed_placement
 optimize_mirroring

@@ -14,12 +14,14 @@ SIGNOFF_OUT      ?= build/signoff/full
 
 .PHONY: cts globalroute route final signoff-full
 
-# hold is repaired in a session of its own with the fast corner alone, see flow/cts.tcl,
+# hold is repaired in a session of its own with the fast corner alone and then in one with the
+# slow corner alone (a scan input missed hold at SS only in run f03), see flow/cts.tcl,
 # and setup once more after it with both corners, see flow/setup.tcl
 cts: $(if $(wildcard $(RESULTS_DIR)/3_place.odb),,place)
 	$(call stage,cts,$(CTS_HASH),$(RESULTS_DIR)/4_cts.odb,\
 	  $(ORFS_ROUTE) do-4_1_cts do-4_cts && \
 	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast && \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_slow CORNERS=slow && \
 	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/setup.tcl RUN_LOG_NAME_STEM=4_3_setup)
 
 # detailed routing is started only after the global route's overflow and timing are read
