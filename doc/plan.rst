@@ -879,3 +879,13 @@ interface specification and the requirements apply.
        placement 70,980 instances (r02), against about 52,000 planned. One tap
        column is about 10,900 cells, so two taps come nearest. At ``TAPS`` = 2
        synthesis gives 57,924 cells and placement 58,644 instances (r04).
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5da5d56``, the RTL of runs f02 and f03, after the first pass to
+GDS and sign-off. That commit's last change came from a routed-timing report: the LMS engine's
+clock gate takes its enable from register outputs only (run f01 measured the old enable path at
+-162 ps after the tree). Every later change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, named in its commit message and in the run record that follows it.

@@ -132,7 +132,8 @@ The scripts below measure the targets that the ``signoff`` command does not.
 ``mk/checks.mk``). Each writes its log under ``build/checks``, ends with a PASS
 or FAIL line and exits non-zero when it fails. A missing file, tool or input
 section and a tool error are failures too. Make stops at the first failing
-check unless it is given ``-k``.
+check unless it is given ``-k``, which ``make signoff`` gives. The clock report
+runs each corner as a target of its own, so both run when one fails.
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +338,36 @@ Each script was run once on a bad input, kept in ``build/checks``.
      - slack rows of one corner missing
      - FAIL
 
-The routed checks wait for the routed database. The clock report, the routed
-slack table with propagated clocks and the wire length per layer have not yet
-run on this design.
+Results on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -k checks-routed`` on the routed database of run f04 (commit ``81a7c36``), with the
+parasitics that the flow extracted; the full lines are in ``runs/f04.rst``, and those of f02 and
+f03 in their records. The cross-ratio table of f04 is ``runs/f04_cross_ratio.rst``, written by
+``scripts/cross_ratio_table.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - PASS. Eight chains, 6,609 flops, 128 bits through each
+   * - four-state
+     - PASS. ``clk_obs`` first rises at ``clk_dpd`` edge 5 and ``clk_cfg`` at edge 7
+   * - clock report, SS
+     - FAIL. Insertion 390.1 / 505.5 / 392.3 ps (limits 350 / 420 / 420), skew 67.5 / 89.1 /
+       26.6 ps (limit 80), mean arrivals 65.8 ps apart (limit 30)
+   * - clock report, FF
+     - FAIL. Insertion within its limits, ``clk_obs`` skew 82.3 ps, mean arrivals 33.5 ps apart
+   * - SLVT share
+     - PASS. 140 of 59,032 standard cells (0.24%)
+   * - starting utilization, aspect ratio
+     - PASS. 54.17%, 3.984 : 1
+   * - signal wire per layer
+     - M2 32.5%, M3 32.1%, M4 26.6%, M5 2.9%, M6 5.8%, M7 0.1% of 259,228 um
+   * - cross-ratio table
+     - FAIL. Setup -1.1 ps from ``clk_dpd`` to ``clk_dpd`` at SS, hold -10.1 ps from ``clk_cfg``
+       to ``clk_obs`` at FF; every other pair positive, every pair has paths
+
+``make signoff`` runs these after ``signoff run`` on a build from the committed files.

@@ -1,11 +1,15 @@
 Runs
 ====
 
-Each run goes through ``make`` with the flow's own scripts and settings, on eight threads. Timing is at the SS corner in functional mode (``sdc/bisha_dpd_func.sdc``), with the scan flops, clock
-gates, 5% derates and the clock uncertainties in, and ideal clocks, since no run has a clock tree
-yet. Hold is the worst ideal-clock hold slack at FF, which the clock tree and hold repair will
-change. Overflow is the global placer's estimate of congested routing tiles. Area is the cell
-area after placement, taps included, macros excluded.
+Each run goes through ``make`` with the flow's own scripts and settings, on eight threads (twelve
+for detailed routing). For the placement runs (r..) timing is at the SS corner in functional mode
+(``sdc/bisha_dpd_func.sdc``) with ideal clocks, hold is the worst ideal-clock hold slack at FF,
+overflow is the global placer's estimate of congested tiles, and area is the cell area after
+placement, taps included. For f01 the figures are after global routing with the flow's
+constraints. For the runs to GDS (f02 on) every figure is ``signoff run``'s on the routed block:
+setup WNS / TNS at SS per capture clock (the worst of the pairs captured by that clock, from the
+project's cross-ratio table), the worst hold at FF in functional mode, the router's and the DRC
+deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``placed_cells``.
 
 .. list-table::
    :header-rows: 1
@@ -130,10 +134,48 @@ area after placement, taps included, macros excluded.
      - 8,123
      - 54.2% / 56.2%
      - 57,883 / 60,981 (sign-off's ``placed_cells``)
+   * - r08
+     - 2
+     - detailed placement, setup repair (the grid of ``5ecde33``)
+     - +2.2 / 0
+     - +5.7 / 0
+     - +554.6 / 0
+     - -13.5
+     - -
+     -
+     - 7,635
+     - 54.2% / 52.8%
+     - 57,883 / 57,411
+   * - f03
+     - 2
+     - GDS and full sign-off (from r08, commit ``5ecde33``)
+     - -11.6 / -47.7 (15 endpoints)
+     - +128.5 / 0
+     - +526.6 / 0
+     - -8.2 (70 endpoints); -44.6 at SS in shift mode
+     - 0
+     - 0 (router); DRC deck clean
+     - 8,155
+     - 54.2% / 56.4%
+     - 57,883 / 61,344
+   * - f04
+     - 2
+     - GDS and full sign-off (from r08, commit ``81a7c36``)
+     - -1.1 / -1.1 (1 endpoint)
+     - +118.3 / 0
+     - +522.5 / 0
+     - -10.1 (2 endpoints); -3.9 at SS in shift mode
+     - 0
+     - 0 (router); DRC deck clean
+     - 7,986
+     - 54.2% / 55.3%
+     - 57,883 / 59,032
 
 Records: ``r01.rst`` (the first count, constant rows in the compressor trees), ``r02.rst`` (the
 first placement, the ``test_mode`` budget), ``r03.rst`` (the index unit at the wrong end),
 ``r04.rst`` and ``r05.rst`` (regions for the index and packet units, given up), ``r06.rst`` (the
 two-tap placed result, with its layout picture ``r06_placed.png``), ``f01.rst`` (the first clock
-tree and global route). f01's figures are after global routing, with propagated clocks and the
-flow's constraints (``sdc/bisha_dpd_flow.sdc``), and its overflow is the global router's.
+tree and global route), ``f02.rst`` (r07's placement, five tries of the clock-tree script, the
+first GDS and sign-off), ``f03.rst`` (r08's placement with the denser grid, sign-off, the four
+tries of a post-route hold ECO), ``f04.rst`` (the third GDS and sign-off, with its picture
+``f04_routed.png``). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.

@@ -1,5 +1,5 @@
 f02: first pass to GDS, and the sign-off run on it
-================================================
+==================================================
 
 f02 takes the RTL of commit ``5da5d56`` (the LMS engine's clock gate enabled from register
 outputs only) from synthesis to GDS in variant ``base``, with the first version of this pass's

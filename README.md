@@ -8,52 +8,59 @@ captures 128 input and 128 feedback samples, and adapts the tables with a low-co
 normalized LMS pass. Tables, registers and captures are reached through an in-band packet port.
 The block is one flat level, `bisha_dpd`, with six register-file macros at `TAPS` = 2.
 
-![placed layout, run r06](runs/r06_placed.png)
+![routed layout, run f04](runs/f04_routed.png)
 
-The picture is the placed design of run r06 (254.99 x 63.99 um core, macros dark), coloured by
-unit, with the gain banks and the actuator in the west half and the capture buffer, the master
-table, the LMS engine and the packet unit to the east.
+The picture is the routed block of run f04 (254.93 x 63.99 um core, die 257.15 x 66.15 um), drawn
+from its GDS: signal wires on M2 to M7 over the M5 to M9 supply straps, the six register-file
+macros along the north edge.
 
 ## Status
 
-Placed, not routed, not signed off. The RTL, the reference model and the testbench are complete
-at full size and pass; the flow runs through detailed placement with placed setup met at SS on
-every clock (ideal clocks). The clock tree, routing, GDS and the full sign-off run are the next work.
-Figures come from commit `40614f4` (RTL of commit `7f04c85`).
+Routed, with a GDS, **not signed off**: only `SIGNOFF PASS` from the `signoff` command signs the
+block off. `signoff run signoff/bisha_dpd.toml` in full on run f04 (commit `81a7c36`, RTL of
+commit `5da5d56`) ended `SIGNOFF FAIL` with 26 checks passed and two failed, slack and clocks;
+each failing item is now listed with its figure and cause in `signoff/pending`, which the run
+did not yet have. The RTL is frozen at commit
+`5da5d56` (see *Bisha-DPD specification*, RTL freeze). Figures below are from runs f04 and r08
+unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 1 sample per `clk_dpd` cycle | 1000 samples per 1000 cycles | bench `workload` |
+| throughput | 1 sample per `clk_dpd` cycle | 1000 samples per 1000 cycles | bench `workload` (f04 sign-off) |
 | actuator latency | fixed, at most 20 cycles | 18 cycles | bench `workload` |
 | LMS pass | one entry per `clk_obs` cycle, 2 x 128 x TAPS | 512 cycles at TAPS = 2 | bench `workload` |
-| instances | about 52,000 | 57,924 cells at synthesis, 58,063 instances placed | r04, r06 |
-| macros | 6 to 9 (TAPS 2 to 3) | 6 | r06 |
-| outline | 4:1 strip | 254.99 x 63.99 um core (3.98:1) | r06 |
-| starting utilization | 54% | 54.0% at the scan swap, 53.1% placed | r06 |
-| placed setup at SS, clk_dpd | within about 5% (41 ps) before the tree | WNS +1.5 ps, TNS 0 | r06 |
-| placed setup at SS, clk_obs / clk_cfg | within about 5% | +9.0 ps / +553 ps | r06 |
-| SLVT share | at most 28% | 0.0% | r06 |
-| coverage | 90% lines and branches | 99.8% lines, 98.8% branches | `make bench` |
-| mutants | 85% of 30, 70% of 20 control | 27 of 30, 15 of 20 | `make bench` |
-| setup and hold after the tree, every clock pair | positive at SS and FF | setup -196 ps, hold -99 ps after global route (missed) | f01 |
-| skew, insertion delay | 80 ps; 350 ps and 420 ps | 104 / 166 / 70 ps; 608 / 629 / 546 ps (missed) | f01 |
-| static IR drop | at most 2.5% per rail | not run yet | |
-| DRC, LVS, antenna | clean | not run yet | |
+| instances | about 52,000 | 57,883 cells at synthesis (52,867 without buffers and ties), 59,032 placed cells in the routed block | f04 |
+| macros | 6 to 9 (TAPS 2 to 3) | 6 | f04 |
+| outline | 4:1 strip | core 254.93 x 63.99 um (3.984:1), die 257.15 x 66.15 um | f04 |
+| starting utilization | 54% | 54.17% at the scan swap; 55.3% routed | f04 |
+| setup at SS, every clock pair | not negative | -1.1 ps on `clk_dpd` to `clk_dpd` (1 endpoint), every other pair positive (missed) | f04 |
+| hold at SS, TT, FF, both modes | not negative | -10.1 ps at FF from `clk_cfg` to `clk_obs` (2 endpoints), -3.9 ps at SS in shift mode (1 endpoint), -1.1 ps at TT (missed) | f04 |
+| clock insertion at SS | 350 ps `clk_dpd`, 420 ps `clk_obs` and `clk_cfg` | 390 / 506 / 392 ps (missed on `clk_dpd` and `clk_obs`) | f04, own clock report |
+| clock skew at SS | 80 ps per domain | 68 / 89 / 27 ps (missed on `clk_obs`) | f04, own clock report |
+| mean arrivals of the three trees | within about 30 ps | 66 ps at SS, 34 ps at FF (missed) | f04, own clock report |
+| register-file clock pins | 20 to 40 ps before their registers | 25 to 95 ps after them on the `clk_obs` bank pins (missed) | f03 tree report |
+| clock slew | sign-off's 60 ps | 196 ps on 45 pins at TT (missed) | f04 |
+| static IR drop | at most 2.5% per rail | 1.57% (9.9 mV) | f04 |
+| DRC, LVS, routing | clean | clean; 0 router violations; ASAP7 has no antenna rules | f04 |
+| SLVT share | at most 28% | 0.24% | f04, own check |
+| equivalence, gate simulation | pass | equiv, rtl and gatesim (24 runs) pass | f04 |
+| scan | 8 chains, each inside one domain | 8 chains, 6,609 flops, shift simulation passes on the routed netlist | f04, own check |
+| coverage | 90% lines and branches | 99.8% lines, 98.8% branches | `make bench` (in CI) |
+| mutants | 85% of 30, 70% of 20 control | 90% and 75% (8 survivors listed) | f04 sign-off |
+| power | reported | 55.9 mW at SS on the workload | f04 |
 
 Open items:
 
-- The first pass through the clock tree (run f01, from the placed database of r04) reached
-  global route with no overflow, but misses timing after it: setup at SS -128 ps on `clk_dpd`
-  and -196 ps on `clk_obs`, hold at SS down to -63 ps, clock insertion about 600 ps against
-  350 ps and 420 ps, skew 104 ps on `clk_dpd` and 166 ps on `clk_obs`. Detailed routing, fill,
-  GDS and `signoff run` in full (both modes, SS, TT and FF) have not run yet. The causes and the
-  next changes are in `runs/f01.rst`: the root mux's inferred clock-gating check, the LMS clock
-  gate's enable path (-162 ps with real clocks), and balancing that delays `clk_dpd` to meet the
-  divided clocks.
-- Hold at FF with ideal clocks is -14.7 ps (run r06), which hold repair after the tree addresses.
-- The placer puts the index unit and the actuator shadows beside the register file at the east
-  end, not under the `in_*` pins; holding them at the west end by regions cost 10 to 30 ps and
-  routing room (runs r04, r05), so the default run has no regions.
+- Timing is a few ps short (`signoff/pending`): setup -1.1 ps at SS on one reset-fanout path,
+  hold -10.1 ps at FF on the `clk_obs` reset register at the west end, whose clock arrives over a
+  long leaf wire, and -3.9 ps at SS in shift mode on one scan input. A post-route hold ECO was
+  tried four times and is not in the flow: the detailed router restarted on every net each time
+  (`runs/f03.rst`).
+- Clock trees (`runs/f02.rst`, `runs/f04.rst`): each divided tree is a gate plus a full tree below
+  it, so `clk_obs` arrives 66 ps after `clk_dpd` on average at SS; insertion is over its target on
+  `clk_dpd` (390 ps) and `clk_obs` (506 ps); the `clk_obs` register-file pins come late, not early;
+  45 clock pins see up to 196 ps of slew at TT on long leaf wires. The repair of long clock wires
+  (`flow/cts.tcl`) follows from f04.
 - Eight mutants survive the bench; each is listed with its reason in `doc/verification.rst`.
 - The locked limits give `cells = 104000`, twice the specification's 52,000 instances; the
   bound it sets on the synthesized netlist is looser than the specification, not tighter.
@@ -71,7 +78,8 @@ Verilator 5, Icarus Verilog, KLayout, GNU make.
 | `make fourstate` | four-state Icarus simulation of the reset and clock start-up |
 | `make place`, `make report` | the flow through detailed placement, and the placed timing report and picture |
 | `make cts`, `make globalroute` | the clock tree with setup and hold repair, and global routing |
-| `make route`, `make final`, `make signoff-full` | detailed routing, fill and GDS, and `signoff run` in full (not yet run) |
+| `make route`, `make final`, `make signoff-full` | detailed routing, fill and GDS, and `signoff run` in full |
+| `make signoff` | every result from the committed files: the flow to GDS, `signoff run` in full (both modes, SS, TT and FF) and `make -k checks-routed`; about 75 minutes on 8 to 12 threads, outside CI |
 | `make checks-placed`, `make checks-routed` | the project's own checks on the placed or routed database |
 
 `build/` holds every result and is rebuilt by `make` from the committed files; a stage is redone
