@@ -639,6 +639,15 @@ foreach line $macro_lines {
   puts $line
 }
 
+# long leaf wires
+# moving gates and pins leaves some tree nets with loads far apart: in run f04 one level-3 net
+# of clk_obs reached registers 144 um from its buffer, whose clock pins saw 196 ps of slew at TT
+# (sign-off's limit is 60 ps). Wires over 100 um get buffers; shorter limits slowed every tree
+# when tried on f02's tree.
+repair_clock_nets -max_wire_length 100
+estimate_parasitics -placement
+map_clock_pins
+
 set report [concat $report $macro_lines [report_trees "trees balanced, slow corner, ps"]]
 set file [open $::env(REPORTS_DIR)/cts_clocks.txt w]
 puts $file [join $report "\n"]
