@@ -341,9 +341,9 @@ Each script was run once on a bad input, kept in ``build/checks``.
 Results on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make -k checks-routed`` on the routed database of run f04 (commit ``81a7c36``), with the
-parasitics that the flow extracted; the full lines are in ``runs/f04.rst``, and those of f02 and
-f03 in their records. The cross-ratio table of f04 is ``runs/f04_cross_ratio.rst``, written by
+``make -k checks-routed`` on the routed database of run f05 (commit ``0e53585``), with the
+parasitics that the flow extracted; the full lines are in ``runs/f05.rst``, and those of f02 to
+f04 in their records. The cross-ratio table of f05 is ``runs/f05_cross_ratio.rst``, written by
 ``scripts/cross_ratio_table.tcl``.
 
 .. list-table::
@@ -356,18 +356,19 @@ f03 in their records. The cross-ratio table of f04 is ``runs/f04_cross_ratio.rst
    * - four-state
      - PASS. ``clk_obs`` first rises at ``clk_dpd`` edge 5 and ``clk_cfg`` at edge 7
    * - clock report, SS
-     - FAIL. Insertion 390.1 / 505.5 / 392.3 ps (limits 350 / 420 / 420), skew 67.5 / 89.1 /
-       26.6 ps (limit 80), mean arrivals 65.8 ps apart (limit 30)
+     - FAIL. Insertion 378.9 / 494.0 / 380.1 ps (limits 350 / 420 / 420), skew 63.0 / 86.8 /
+       11.3 ps (limit 80), mean arrivals 63.1 ps apart (limit 30)
    * - clock report, FF
-     - FAIL. Insertion within its limits, ``clk_obs`` skew 82.3 ps, mean arrivals 33.5 ps apart
+     - FAIL. Insertion and skew within their limits, mean arrivals 31.4 ps apart
    * - SLVT share
-     - PASS. 140 of 59,032 standard cells (0.24%)
+     - PASS. 149 of 59,010 standard cells (0.25%)
    * - starting utilization, aspect ratio
      - PASS. 54.17%, 3.984 : 1
    * - signal wire per layer
-     - M2 32.5%, M3 32.1%, M4 26.6%, M5 2.9%, M6 5.8%, M7 0.1% of 259,228 um
+     - M2 32.6%, M3 32.1%, M4 26.7%, M5 2.9%, M6 5.6%, M7 0.1% of 258,900 um
    * - cross-ratio table
-     - FAIL. Setup -1.1 ps from ``clk_dpd`` to ``clk_dpd`` at SS, hold -10.1 ps from ``clk_cfg``
-       to ``clk_obs`` at FF; every other pair positive, every pair has paths
+     - FAIL. Every setup slack positive (least +7.8 ps, ``clk_dpd`` to ``clk_dpd`` at SS); hold
+       -1.1 ps from ``clk_dpd`` to ``clk_dpd`` and -3.6 ps from ``clk_obs`` to ``clk_obs`` at FF;
+       every pair has paths
 
 ``make signoff`` runs these after ``signoff run`` on a build from the committed files.

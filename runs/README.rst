@@ -170,6 +170,18 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 7,986
      - 54.2% / 55.3%
      - 57,883 / 59,032
+   * - f05
+     - 2
+     - GDS and full sign-off (from r08, commit ``0e53585``)
+     - +7.8 / 0
+     - +116.1 / 0
+     - +510.0 / 0
+     - -3.6 (3 endpoints); -3.6 at SS in shift mode
+     - 0
+     - 0 (router); DRC deck clean
+     - 7,985
+     - 54.2% / 55.3%
+     - 57,883 / 59,010
 
 Records: ``r01.rst`` (the first count, constant rows in the compressor trees), ``r02.rst`` (the
 first placement, the ``test_mode`` budget), ``r03.rst`` (the index unit at the wrong end),
@@ -178,4 +190,5 @@ two-tap placed result, with its layout picture ``r06_placed.png``), ``f01.rst`` 
 tree and global route), ``f02.rst`` (r07's placement, five tries of the clock-tree script, the
 first GDS and sign-off), ``f03.rst`` (r08's placement with the denser grid, sign-off, the four
 tries of a post-route hold ECO), ``f04.rst`` (the third GDS and sign-off, with its picture
-``f04_routed.png``). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
+``f04_routed.png`` and cross-ratio table), ``f05.rst`` (the fourth GDS and sign-off, the current
+result, with ``f05_routed.png`` and ``f05_cross_ratio.rst``). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
