@@ -884,7 +884,7 @@ interface specification and the requirements apply.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``5da5d56``, the RTL of runs f02 and f03, after the first pass to
+The RTL is frozen at commit ``5da5d56``, the RTL of runs f02 to f05, after the first passes to
 GDS and sign-off. That commit's last change came from a routed-timing report: the LMS engine's
 clock gate takes its enable from register outputs only (run f01 measured the old enable path at
 -162 ps after the tree). Every later change to ``rtl/`` needs a reason from a report, a review
