@@ -130,7 +130,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - +393.3 / 0
      - -61.0 (33 endpoints)
      - 0
-     - 0 (router); DRC deck clean
+     - 0 (router); DRC check passes
      - 8,123
      - 54.2% / 56.2%
      - 57,883 / 60,981 (sign-off's ``placed_cells``)
@@ -154,7 +154,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - +526.6 / 0
      - -8.2 (70 endpoints); -44.6 at SS in shift mode
      - 0
-     - 0 (router); DRC deck clean
+     - 0 (router); DRC check passes
      - 8,155
      - 54.2% / 56.4%
      - 57,883 / 61,344
@@ -166,7 +166,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - +522.5 / 0
      - -10.1 (2 endpoints); -3.9 at SS in shift mode
      - 0
-     - 0 (router); DRC deck clean
+     - 0 (router); DRC check passes
      - 7,986
      - 54.2% / 55.3%
      - 57,883 / 59,032
@@ -178,7 +178,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - +510.0 / 0
      - -3.6 (3 endpoints); -3.6 at SS in shift mode
      - 0
-     - 0 (router); DRC deck clean
+     - 0 (router); DRC check passes
      - 7,985
      - 54.2% / 55.3%
      - 57,883 / 59,010
@@ -192,3 +192,8 @@ first GDS and sign-off), ``f03.rst`` (r08's placement with the denser grid, sign
 tries of a post-route hold ECO), ``f04.rst`` (the third GDS and sign-off, with its picture
 ``f04_routed.png`` and cross-ratio table), ``f05.rst`` (the fourth GDS and sign-off, the current
 result, with ``f05_routed.png`` and ``f05_cross_ratio.rst``). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
+
+The DRC check of ``signoff run`` runs the kit's deck on a sample of the die's windows (37 of 182
+in runs f02 to f05) and leaves out rules that stock blocks also break (16,564 markers in 17
+rules in f02, 35,664 in 16 rules in f05, read from its notes);
+"DRC check passes" above means that check's verdict, not a clean run of the deck on the whole die.

@@ -43,7 +43,7 @@ unless a row names another run.
 | clock slew | sign-off's 60 ps | 101.7 ps on 22 pins at TT (missed) | f05 |
 | signal slew | Liberty's and the SDC's limits | 0.349 ns against 0.32 ns on the clock mux's select (missed) | f05 |
 | static IR drop | at most 2.5% per rail | 1.57% (9.9 mV) | f05 |
-| DRC, LVS, routing | clean | clean; 0 router violations; ASAP7 has no antenna rules | f05 |
+| DRC, LVS, routing | clean | DRC check passes (its deck ran on 37 of the die's 182 windows, as the tool chose, and left out 35,664 markers in 16 rules that stock blocks also break); LVS and routing pass, 0 router violations; ASAP7 has no antenna rules | f05 |
 | SLVT share | at most 28% | 0.25% | f05, own check |
 | equivalence, gate simulation | pass | equiv, rtl and gatesim (24 runs) pass | f05 |
 | scan | 8 chains, each inside one domain | 8 chains, 6,609 flops, shift simulation passes on the routed netlist | f05, own check |
