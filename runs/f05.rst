@@ -85,5 +85,11 @@ slack,electrical,clocks`` on the same database::
    OPEN  clocks       14 of 16 items passed, 326 s
    SIGNOFF PARTIAL bisha_dpd (not signed off): 0 passed; open: slack, clocks, electrical; ...
 
-The other 25 checks passed in the full run above, so a full run on this database with this list
-is expected to end ``SIGNOFF OPEN``; that run has not been made.
+A full run on the same database with the new list (``signoff run signoff/bisha_dpd.toml -j 8``,
+no ``--record``) then ended::
+
+   OPEN  electrical   11 of 13 items passed, 195 s
+   OPEN  slack        39 of 42 items passed, 198 s
+   OPEN  clocks       14 of 16 items passed, 415 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN bisha_dpd (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults

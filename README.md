@@ -18,10 +18,9 @@ macros along the north edge.
 
 Routed, with a GDS, **not signed off**: only `SIGNOFF PASS` from the `signoff` command signs the
 block off. `signoff run signoff/bisha_dpd.toml` in full on run f05 (commit `0e53585`, RTL of
-commit `5da5d56`) passed 25 checks; slack, electrical and clocks miss, by a few ps of hold, by
-clock slew on 22 pins and by slew on the clock mux's select. Each failing item is listed with its
-figure and cause in `signoff/pending` (the full run had run f04's list; `signoff run --only
-slack,electrical,clocks` with the new list is recorded in `runs/f05.rst`). The RTL is frozen at
+commit `5da5d56`) ends `SIGNOFF OPEN`: 26 checks pass, and slack, electrical and clocks are open
+on the items of `signoff/pending`, by a few ps of hold, by clock slew on 22 pins and by slew on the
+clock mux's select. The RTL is frozen at
 commit `5da5d56` (see *Bisha-DPD specification*, RTL freeze). Figures below are from run f05
 unless a row names another run.
 
