@@ -110,3 +110,8 @@ max = 20
 [[goal]]
 figure = "bench_lms_cycles"
 max = 768
+
+[[goal]]
+figure = "die_area_um2"
+min = 16900
+max = 17100
