@@ -239,3 +239,323 @@ the value at 3 where the review used it. The testbench runs are at ``TAPS`` = 2.
      - Open. It is proposed that the interface specification states that a
        response is sent after the last payload word of its request is accepted.
      - none yet
+
+
+Compander configuration refresh path
+------------------------------------
+
+Placement runs r04 and r05 and routed run f05 showed the index unit and the
+actuator's transfer copy of the compander (``held_brk``, ``held_slope`` and
+``held_base`` in ``actuator_shadow``, 336 bits) pulled 150 to 200 um east by
+their parallel load from the register file, with +7.8 ps of ``clk_dpd`` slack left
+at SS in f05. The change reviewed here replaces that copy, and its RTL has not been
+written. A free-running three-bit word counter on ``clk_dpd``, reset
+by ``rst_n``, selects one of eight 42-bit words of the register file's compander
+outputs (word *w* holds BRK[*w*], SLOPE[*w*] and BASE[*w*]). A refresh register
+beside the register file loads that word and its number at every edge. A staging
+copy of the eight words beside the index unit, reset by ``rst_n`` to the present
+reset values, loads the word named by the refresh register at every edge except
+*A* + 2, *A* + 3 and *A* + 4. The active copy loads the staging copy at *A* + 4,
+as it now loads the transfer copy. Bypass and tap delays keep their transfer
+copy, its multicycle path and ``TAP_LEAD`` = 7. The change was stated to keep
+the latency and the switch sample, to need no timing exception on the new paths,
+and to cost 45 refresh flops, the counter and a 42-bit 8:1 multiplexer.
+
+*A* is the apply edge of the interface specification (section *Configuration and
+apply*), and edges are ``clk_dpd`` rising edges numbered as in its start-up table.
+A value sampled at edge *e* is the register file output that a ``clk_dpd`` flop
+captures at *e*, which is the value before a ``clk_cfg`` write at *e*. After a
+full reset the counter holds 0 up to edge 16 and then reads (*e* - 16) mod 8 after
+edge *e*. The refresh register loaded at *e* therefore holds word (*e* - 17) mod 8
+sampled at *e*, and a staging write at *e* carries word (*e* - 18) mod 8 sampled at
+*e* - 1. The packet unit writes a ``REG_WRITE`` register 12 edges after its header
+is accepted, takes the next header 24 edges after it, and an ``APPLY`` header
+accepted at *h* gives *A* = *h* + 16. The last configuration write is therefore at
+*A* - 28 or earlier, the next one at *A* + 20 or later, and two applies are at
+least 24 edges apart.
+
+The timeline below takes the latest write that the interface rule allows (two
+``clk_cfg`` cycles before *A*). The assertions allow it, but the present packet
+unit never produces it. ``COMP_SEG`` 2 changes from 0x005AFFFF to 0x00542D00 (BRK[2] from
+0xFFFF to 11520, SLOPE[2] from 90 to 84) at edge 51, and *A* = 59.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 22 22 22
+
+   * - edge
+     - relation
+     - counter after
+     - refresh register loads
+     - staging write
+     - note
+   * - 51
+     - *A* - 8, ``clk_cfg``
+     - 3
+     - word 2 sampled at 51, old
+     - word 1 sampled at 50
+     - ``COMP_SEG`` 2 written
+   * - 52
+     - *A* - 7
+     - 4
+     - word 3
+     - word 2 sampled at 51, old
+     - first sample of the held window
+   * - 53 to 58
+     - *A* - 6 to *A* - 1
+     - 5, 6, 7, 0, 1, 2
+     - words 4, 5, 6, 7, 0, 1
+     - words 3, 4, 5, 6, 7, 0 sampled at 52 to 57
+     - ``clk_cfg`` edge 55 carries no write
+   * - 59
+     - *A*, ``clk_cfg``
+     - 3
+     - word 2 sampled at 59, new
+     - word 1 sampled at 58
+     - apply, bypass and tap-delay transfer copy loaded
+   * - 60
+     - *A* + 1
+     - 4
+     - word 3
+     - word 2 sampled at 59, new
+     - last write of the window
+   * - 61, 62
+     - *A* + 2, *A* + 3
+     - 5, 6
+     - words 4, 5
+     - words 3, 4, blocked
+     -
+   * - 63
+     - *A* + 4, ``clk_cfg``
+     - 7
+     - word 6
+     - word 5, blocked
+     - active copy takes the staging copy as it stood after edge 62
+   * - 64
+     - *A* + 5
+     - 0
+     - word 7
+     - word 6
+     - stage 5 of the sample accepted at 59 reads the new compander
+   * - 66
+     - *A* + 7
+     - 2
+     - word 1
+     - word 0
+     - active bypass and tap delays switch
+   * - 77
+     - *A* + 18
+     - 5
+     - word 4
+     - word 3
+     - output of the sample accepted at 59
+
+Rows 25 to 38 give the cases worked through the change. Runs and assertions
+marked new are described after the table. They check only outcomes stated in the
+interface specification, so the runs also pass on the present RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 54 20
+
+   * - no.
+     - case
+     - result
+     - covered by
+   * - 25
+     - Compander last written at the limit of the interface rule, in the timeline
+       above.
+     - Correct. The staging writes at 53 to 60 carry samples 52 to 59, all taken
+       after the write, and in this counter phase word 2 gets its new value only
+       at 60, the last write of the window. The window has no margin against the
+       rule, and needs none. A write to word 5 at 55 instead would leave word 5
+       with its old sample of 54, and ``configuration_held`` and ``held_check`` fail on it. The
+       packet unit's own latest write is at *A* - 28.
+     - ``held_check``, ``configuration_held``, new ``staging_check``, new
+       ``apply_burst``
+   * - 26
+     - Claim 6 edge by edge, and the blocked edges.
+     - Fault, low. "Writes at *A* - 6 to *A* + 1 carry samples of *A* - 7 to *A*"
+       is right, because a staging write at *e* carries the sample of *e* - 1 and
+       the counter value of *e* - 2, so eight consecutive writes name every word
+       once. The blocked set is off by one. The active copy captures the staging
+       copy as it stood before edge *A* + 4, so a write at *A* + 4 never reaches
+       it, and blocking it is logic without effect (an equivalent mutant). Blocks
+       at *A* + 2 and *A* + 3 matter only when the register file changes at edge
+       *A* itself. The packet unit never writes there (its next write is at *A* +
+       20), so no test at the ports can see them either. Fix: no blocked edge. The
+       staging copy is written at every edge, and at *A* + 4 it holds the writes
+       of *A* - 4 to *A* + 3, which carry samples *A* - 5 to *A* + 2, one per
+       word. These are equal because the register file is written neither at
+       *A* - 4 (``configuration_held``, ``held_check``) nor at *A* (new
+       ``apply_edge_held``). A design that had to accept a write at *A* would
+       block *A* + 2 and *A* + 3 only.
+     - new ``staging_check``, new ``apply_edge_held``, ``apply``, new
+       ``apply_burst``
+   * - 27
+     - Apply as early after reset as the design allows, staging and register
+       file reset values.
+     - Fault, low. An ``APPLY`` header at edge 19 has its data accepted at 27 and
+       its register written at 31, so *A* = 35 with the counter at 2 before it.
+       The window (samples 28 to 35) holds the register file's reset values
+       (``COMP_SEG`` 0x005AFFFF, ``COMP_BASE`` 0), and the active copy reloads its
+       own reset values. The earliest apply that changes the compander follows a
+       ``REG_WRITE`` with its header at 19 and has *A* = 59. The staging reset
+       values match the register file (BRK 0xFFFF, SLOPE 90, BASE 0), but no edge
+       reads them. The staging copy is rewritten at edges 17 to 25 and first read
+       at 39. A reset on this data-only copy goes against the rule of the
+       specification (section *Reset*) and costs reset gating on 336 flops that no
+       test can check. Fix: the staging copy has no reset, like the refresh
+       register. The counter keeps its reset, because four-state simulation would
+       otherwise leave it unknown.
+     - new ``apply_first``, the four-state reset simulation
+   * - 28
+     - Apply during an actuator soft reset.
+     - Correct. ``actuator_shadow`` takes ``rst_n`` and not the actuator's clear,
+       so the counter, refresh register and staging copy run on through
+       ``ACT_SRST``, and the active copy loads at *A* + 4 as the interface
+       specification requires (section *Reset and clock start-up*). This holds
+       only while they stay on the shadow's ``rst_n``. A counter held by the soft
+       reset would refresh word 0 alone.
+     - ``reset_act`` (its apply under ``ACT_SRST`` changes word 3)
+   * - 29
+     - Two applies as close together as the packet unit allows.
+     - Correct. Two ``APPLY`` packets back to back give *A* = 59 and 83. The
+       second window (writes at 77 to 84) starts after the first apply's blocked
+       edges (61 to 63) and its bypass switch (66). As proposed, the blocks need
+       applies at least 12 edges apart, and the fixed form of row 26 has no such
+       limit.
+     - new ``apply_burst``
+   * - 30
+     - A register write in the ``clk_cfg`` cycle after the apply.
+     - Correct. The packet unit cannot write before *A* + 20. A write at *A* + 4
+       would be sampled first at *A* + 5 and reach the staging copy at *A* + 6,
+       after the active copy has loaded. The write at *A* + 20 changes the staging
+       copy and leaves the active copy until the next apply.
+     - ``apply``, new ``apply_burst``
+   * - 31
+     - Apply while bypass and tap delays also change.
+     - Correct. ``held_bypass`` and ``held_tap_delay`` load at *A* from the sample
+       of *A* and switch at *A* + 7 as now, so the sample accepted at *A* meets the
+       new compander at stage 5 (*A* + 5) and the new delays and bypass at tap
+       select (*A* + 8). All come from one snapshot, because samples *A* - 7 to
+       *A* + 2 are equal. The apply enable now drives 7 transfer flops at
+       ``TAPS`` = 2 instead of 343, which unloads the apply enable path that was
+       setup-critical in run f01.
+     - ``apply``, new ``apply_mixed``
+   * - 32
+     - Word counter phase against ``cfg_phase``.
+     - Correct. Any eight consecutive staging writes name eight consecutive
+       counter values, so every word is refreshed once in the window and none
+       twice, in each of the eight phases. After a reset of 17 edges or more the
+       counter has period 8 and ``clk_cfg`` period 4, and apply edges fall on
+       7 + 4\ *k*, so the counter reads only 2 or 6 before *A*. Runs reach those
+       two phases, the others rest on the argument above, and a changed counter
+       reset value is an equivalent mutant that will belong in the survivor list
+       of the verification plan.
+     - new ``staging_check``
+   * - 33
+     - Actuator latency and switch sample.
+     - Correct. The pipeline is unchanged and the active copy still loads at
+       *A* + 4. The sample accepted at *A* reads the new compander at *A* + 5 and
+       the sample accepted at *A* - 1 the old one at *A* + 4. The latency of 18
+       cycles and the switch samples of the interface specification (sections
+       *Actuator* and *Configuration and apply*) are kept.
+     - ``apply`` (exact switch sample), ``workload`` (``actuator_latency``)
+   * - 34
+     - Register file to refresh register timing.
+     - Correct. With ``-edges {1 2 9}`` every ``clk_cfg`` rise is a ``clk_dpd``
+       rise, so a register file output launched at a ``clk_cfg`` rise is checked
+       for setup at the next ``clk_dpd`` rise, 813.8 ps later, and for hold at the
+       same edge. The budget is 578 ps (specification, section *Clock pairs*) for
+       a path local to the packet zone through the 8:1 multiplexer. It must carry
+       no exception, because the refresh register samples at every edge and the
+       register file is not held before each of them.
+     - cross-ratio slack table, ``clk_cfg`` to ``clk_dpd``
+   * - 35
+     - Refresh register to staging copy timing.
+     - Fault, medium. This path crosses the strip (about 171 um from the
+       packet zone to the index region, row 5) in one ``clk_dpd`` period and is not enable-held, so it can
+       have no exception. As proposed, the far end also decodes the word number
+       and gates it with the block before the enable reaches 42 flops. The stage
+       budget asks for less logic on stages that cross more than 50 um, and the
+       domain skew (63 ps at SS in f05) falls on such paths. No figure supports the
+       single-cycle claim. Fix: the refresh register carries the word as an 8-bit
+       one-hot select decoded from the counter in the packet zone (50 refresh
+       flops), so each staging word's enable is one refresh flop. The slack of
+       this path is shown on the placed database before the change is frozen. If
+       it misses, a relay register beside the index unit adds one edge, and the
+       writes of *A* - 4 to *A* + 3 then carry samples *A* - 6 to *A* + 1 under the
+       same two hold conditions.
+     - the first placed run of the change, cross-ratio slack table, ``clk_dpd``
+       to ``clk_dpd``
+   * - 36
+     - Timing exceptions gained or lost.
+     - Correct, with one naming rule. The multicycle path from the register file
+       to ``dpd_path/shadow/held_*`` then reaches only ``held_bypass`` and
+       ``held_tap_delay`` and keeps ``held_check`` as its assertion, and the paths
+       to the adaptation shadows are unchanged. No path needs a new exception.
+       The counter, refresh and staging registers must not match ``held_*``,
+       because the 8-cycle setup would then relax the refresh path of row 34. The
+       constraint comment then names only the bypass and tap-delay transfer copy.
+     - cross-ratio slack script (every multicycle path names an assertion),
+       sign-off ``exceptions`` and ``constrained`` checks
+   * - 37
+     - Scan shift and ``test_mode``.
+     - Correct. The change adds only ``clk_dpd`` flops with a synchronous reset or
+       none, and no clock gate, latch, clock or port, so it adds no state that scan
+       cannot load and no unconstrained endpoint. The refresh register places
+       ``clk_dpd`` flops and chain hops in the packet zone. In r06 the index unit
+       and the shadows already sit there, so the ``clk_dpd`` tree reaches it today.
+     - scan shift simulation, four-state reset simulation, clock report
+   * - 38
+     - Cost.
+     - Correct as a count. With rows 26, 27 and 35 the change adds 50 refresh
+       flops, the 3-bit counter and a 42-bit 8:1 multiplexer in the packet zone.
+       The staging copy keeps one load multiplexer per flop and loses the reset
+       gating. The crossing wires and the refresh flops toggle at every edge while
+       the words differ, whereas the 336 wires now change only at writes. Their
+       power has not been estimated.
+     - cell count of the next synthesis, power check on the ``workload``
+       activity
+
+The new runs and assertions are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run or assertion
+     - drives and checks
+   * - ``+test=apply_first``
+     - Drives a sample at every edge from edge 17 over all eight segments, a
+       ``COMP_SEG`` 5 write whose header is accepted at edge 19 and an ``APPLY``
+       right behind it, and checks every output against the model with the new
+       compander from the sample accepted at *A* = 59, each ``out_valid`` 18 edges
+       after its ``in_valid``. A second reset repeats it with the ``APPLY`` at
+       edge 19 (*A* = 35) and checks that the outputs keep the reset compander.
+   * - ``+test=apply_burst``
+     - Sends packets back to back with ``pkt_in_valid`` and ``pkt_out_ready``
+       high: all sixteen compander registers with distinct words, an ``APPLY``,
+       a second ``APPLY``, then one ``COMP_SEG`` write without an apply. Checks
+       that the outputs switch at the sample accepted at the first *A* and at
+       neither the second apply nor the later write.
+   * - ``+test=apply_mixed``
+     - Applies all eight compander words, ``BYPASS`` from 1 to 0 and new tap
+       delays at one *A*. Checks that outputs of samples accepted before *A* equal
+       their inputs and that every later output is predistorted with the new
+       compander and delays.
+   * - ``staging_check``
+     - In ``actuator_shadow``, with ``rst_n`` high and
+       ``load_delay[COMPANDER_LEAD-1]`` set, the staging copy equals
+       ``$past({cfg_comp_brk, cfg_comp_slope, cfg_comp_base}, COMPANDER_LEAD)``.
+   * - ``apply_edge_held``
+     - In ``actuator_shadow``, with ``rst_n`` high and ``load_delay[1]`` set, the
+       compander inputs equal their ``$past`` values at depths 1 and 2.
+
+With these fixes the staging copy has no reset and no blocked edge, and the
+refresh register carries a one-hot word select. The claim then reads as follows.
+At edge *A* + 4 the staging copy equals the register file's compander sampled at
+*A*, because the staging writes at *A* - 4 to *A* + 3 carry the samples of *A* - 5
+to *A* + 2, one per word, and the register file is written neither at *A* - 4 nor
+at *A*.

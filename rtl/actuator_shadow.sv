@@ -46,29 +46,50 @@ module actuator_shadow #(
       load_delay <= {load_delay[TAP_LEAD-2:0], load};
   end
 
-  // transfer copy, loaded at the apply edge
+  // transfer copy of bypass and tap delays, loaded at the apply edge
   // The clk_cfg sources are held for at least eight clk_dpd cycles before this
   // edge, so the path from them carries a multicycle exception.
   logic               held_bypass;
   logic [3*TAPS-1:0]  held_tap_delay;
-  logic [127:0]       held_brk;
-  logic [95:0]        held_slope;
-  logic [111:0]       held_base;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_bypass    <= 1'b0;
       held_tap_delay <= RESET_DELAYS;
-      held_brk       <= RESET_BRK;
-      held_slope     <= RESET_SLOPE;
-      held_base      <= RESET_BASE;
     end else if (load) begin
       held_bypass    <= cfg_bypass;
       held_tap_delay <= cfg_tap_delay;
-      held_brk       <= cfg_comp_brk;
-      held_slope     <= cfg_comp_slope;
-      held_base      <= cfg_comp_base;
     end
+  end
+
+  // compander refresh
+  // One segment a cycle reaches the staging copy beside the index unit, so that only 50 wires
+  // cross from the register file. The eight writes before the switch edge carry the register
+  // file's values of edges A - 5 to A + 2, and it is written in none of them.
+  localparam int WORD_WIDTH = 42;
+
+  logic [2:0]                  refresh_count;
+  logic [WORD_WIDTH-1:0]       refresh_word;
+  logic [7:0]                  refresh_select;
+  logic [8*WORD_WIDTH-1:0]     staging;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      refresh_count <= '0;
+    else
+      refresh_count <= refresh_count + 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    refresh_word   <= {cfg_comp_brk[16*refresh_count +: 16], cfg_comp_slope[12*refresh_count +: 12],
+                       cfg_comp_base[14*refresh_count +: 14]};
+    refresh_select <= 8'd1 << refresh_count;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int segment = 0; segment < 8; segment++)
+      if (refresh_select[segment])
+        staging[WORD_WIDTH*segment +: WORD_WIDTH] <= refresh_word;
   end
 
   // active copies, each switched when the first sample accepted at the apply edge
@@ -79,9 +100,9 @@ module actuator_shadow #(
       comp_slope <= RESET_SLOPE;
       comp_base  <= RESET_BASE;
     end else if (load_delay[COMPANDER_LEAD-1]) begin
-      comp_brk   <= held_brk;
-      comp_slope <= held_slope;
-      comp_base  <= held_base;
+      for (int segment = 0; segment < 8; segment++)
+        {comp_brk[16*segment +: 16], comp_slope[12*segment +: 12], comp_base[14*segment +: 14]}
+          <= staging[WORD_WIDTH*segment +: WORD_WIDTH];
     end
   end
 
@@ -105,6 +126,25 @@ module actuator_shadow #(
       if (rst_n && load)
         assert (sources == $past(sources, depth));
   end
+
+  // the refresh window reaches two edges past the apply edge
+  logic [8*WORD_WIDTH-1:0] compander;
+
+  for (genvar segment = 0; segment < 8; segment++) begin : compander_words
+    assign compander[WORD_WIDTH*segment +: WORD_WIDTH] = {cfg_comp_brk[16*segment +: 16],
+                                                          cfg_comp_slope[12*segment +: 12],
+                                                          cfg_comp_base[14*segment +: 14]};
+  end
+
+  for (genvar depth = 1; depth < 3; depth++) begin : apply_edge_held
+    always @(posedge clk)
+      if (rst_n && load_delay[1])
+        assert (compander == $past(compander, depth));
+  end
+
+  always @(posedge clk)
+    if (rst_n && load_delay[COMPANDER_LEAD-1])
+      staging_check: assert (staging == $past(compander, COMPANDER_LEAD));
 
   for (genvar depth = 1; depth < 4; depth++) begin : apply_check
     always @(posedge clk)
