@@ -66,10 +66,10 @@
       "+test=reset_act +seed=4",
       "+test=reset_adapt +seed=5",
       "+test=full_scale +seed=6",
-      "+test=apply +seed=7",
+      "+test=apply,apply_timing +seed=7",
       "+test=ports +seed=8",
-      "+test=capture +seed=9",
-      "+test=collide +seed=10",
+      "+test=capture,capture_reset +seed=9",
+      "+test=collide,loop_round +seed=10",
       "+test=parity +seed=11",
       "+test=packets +seed=12"
     ]

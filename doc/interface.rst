@@ -310,6 +310,14 @@ The capture buffer holds 128 words of 64 bits. Word *w* (0 to 63) holds
 in bits 31:16. When *y*\[127\] is stored, ``STATUS.CAPTURE_DONE`` is set, and with
 ``UPDATE`` set the LMS pass follows at once; otherwise the ports are released.
 
+A capture abandoned by ``ACT_SRST`` keeps the input words that it completed. Input word
+*w* is written if *x*\[2*w*+1\] was accepted before the first ``clk_cfg`` edge after the
+edge at which the data word of the ``CTRL`` write is accepted, and no later input word
+is written. The input words that are not written keep their contents, so that a
+read-back shows exactly the part of the input window taken before the reset. The
+feedback words of an abandoned capture, and the whole buffer after any other
+abandonment, are not specified.
+
 
 LMS pass
 --------

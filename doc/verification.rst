@@ -11,8 +11,11 @@ lands is not visible at the ports, so each write stays pending in the model and
 every output must match the banks after some prefix of the pending writes. That
 is how same-edge collisions and whole update pairs are judged.
 
-Each run has a watchdog. All twelve runs together take about 3 s of simulation
-after a build of about 30 s on Verilator.
+Each run has a watchdog. The sign-off bench allows twelve runs, so a run can list
+several tests (``+test=capture,capture_reset``). Each test after the first starts
+with its own ``rst_n`` and its own random state, drawn from the seed and its place in
+the list. All twelve runs together take about 3 s of simulation after a build
+of about 30 s on Verilator.
 
 
 Runs
@@ -21,7 +24,7 @@ Runs
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - test (run)
      - what it covers
    * - ``workload``
      - sustained input every cycle through a nonlinear table set, a shaped
@@ -48,15 +51,31 @@ Runs
    * - ``apply``
      - compander and tap-delay applies mid-stream with the exact switch sample,
        ``BYPASS``, register writes without an apply during traffic and a pass
+   * - ``apply_timing`` (after ``apply``)
+     - the exact switch sample of the compander, ``BYPASS`` and the tap delays for an
+       apply right behind each of the sixteen compander words, a register write
+       (each compander word, ``TAP_DELAY``, ``CONFIG``) in the packet right behind
+       an apply, two applies back to back, an apply as the header at edge 19 after
+       ``rst_n`` followed at once by new settings, an apply inside ``ACT_SRST`` and
+       right behind or ahead of its clear, and the compander, ``BYPASS`` and tap
+       delays in one apply both ways; switch probes, below
    * - ``ports``
      - table and capture packets that meet a pass (wait) or an armed or stalled
        capture (BUSY at once), a capture start behind a table load
    * - ``capture``
      - loop delays 0, 1, 40, 41, 127, 128, 200, 201 and 1023 with full read-back;
        gaps inside and just outside both windows
+   * - ``capture_reset`` (after ``capture``)
+     - ``ACT_SRST`` while a capture is armed and 12, 61, 126 and 150 samples (0 to
+       3 more) after *x*\[0\] at a loop delay of 200; input words read back against
+       the words taken before the reset and the previous capture
    * - ``collide``
      - bank reads that meet table and LMS writes at one edge, consecutive updates
        of one entry (forwarding), exact zero components and the leading-zero cap
+   * - ``loop_round`` (after ``collide``)
+     - four passes at ``MU_SHIFT`` 0 with a linear feedback path (*y* = *x*), loop
+       gains near unity, and every Q product *y_q* *G_i* + *y_i* *G_q* + 8192 on a
+       rounding step of 16384 or 128 below one; masters read back exactly
    * - ``parity``
      - ``PARITY_INJECT`` on table loads and on a pass, gain 0 on a bad word,
        ``PARITY_ERR`` per tap and its clear
@@ -64,11 +83,59 @@ Runs
      - every bad opcode, every BAD_ARG case, register masks and reset values,
        back-pressure on ``pkt_out_ready`` and gaps on ``pkt_in_valid``
 
+The stimulus of ``apply_timing`` keeps the input in every cycle and sends sample *t*
+to compander segment 3 *t* mod 8, with magnitudes chosen inside the same segment of
+both test companders. The two companders differ in every breakpoint, slope and
+base, and the tables keep every output below full scale. Each switch carries
+probes: wrong configurations that a faulty transfer could leave in effect, such as
+every setting, the compander alone, or ``BYPASS`` and the tap delays one sample
+early or late, one segment word still old for 16 samples after the switch or
+already new for 8 samples before it, a segment word from before ``rst_n``, or the
+register write behind the apply taking effect. A probe is shown when some checked
+output differs from what it predicts, and the test fails when a probe of its
+scenario is never shown, since the stimulus could then not tell that fault from
+the right switch.
+
 Every check of the bench has been seen to fail: on a behavioural stand-in with
 thirteen seeded faults, on scratch copies of the RTL with eleven injected faults
 (missing collision bypass, missing forwarding, master wrap, bank rounding wrap,
 entry 63 allowed, late compander, odd-delay pairing, no BUSY, no RESET, no parity
-flag), and on perturbations of the model.
+flag), and on perturbations of the model. The later tests were seen to fail as
+below, on scratch builds of the bench (plain Verilator, and the mutant build of the
+mutants check with ``+signoff_mutant``) and scratch copies of the files named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - bad input
+     - outcome
+   * - ``apply_timing``
+     - model switch at *A* + 1, and at *A* - 1 (data word edge + 9 and + 7)
+     - FAIL at the first switch, the sample accepted at edge 2606 (2605)
+   * - ``apply_timing``
+     - ``actuator_shadow`` with ``COMPANDER_LEAD`` 5
+     - FAIL at the first switch
+   * - ``apply_timing``
+     - ``actuator_shadow`` whose refresh never writes the staging word of
+       segment 5, assertions off
+     - FAIL at the first switch (with assertions on, ``staging_check`` fails first)
+   * - ``apply_timing``
+     - ``actuator_shadow`` with ``TAP_LEAD`` 8
+     - FAIL at the first switch of the tap delays, in the register-write scenario
+   * - ``capture_reset``
+     - model boundary at the second ``clk_cfg`` edge after the ``CTRL`` word
+     - FAIL, input words 16 and 40 in two of the five rounds
+   * - ``capture_reset``
+     - mutant 94
+     - FAIL, the same two words
+   * - ``loop_round``
+     - mutant 16
+     - FAIL, masters after the first pass (seeds 1, 2, 3 and 13)
+
+The new tests pass on the RTL before and after the change that brought the
+compander settings to the actuator over the refresh path (``rtl/actuator_shadow.sv``
+of commits ``7d7bad2`` and ``8c74d5e``), each of the twelve runs on both.
 
 
 Four-state simulation
@@ -88,36 +155,92 @@ checked by the Verilator bench.
 Coverage and mutants
 --------------------
 
-``signoff run signoff/bisha_dpd.toml --only lock,design,bench,coverage,mutants``
-passes at TAPS = 2 (commit 7f04c85). Lines are 99.8% covered (1,013 of 1,015) and
-branches 98.8%. The mutant check caught 27 of 30 mutants over all modules and 15 of
-20 in control logic (2 more proved equivalent). The survivors are listed here because no test derived
-from the specification reaches them:
+``signoff run signoff/bisha_dpd.toml --only lock,design,bench,coverage,mutants -j 3
+--out build/signoff/verif`` passes at TAPS = 2 on commit ``8c74d5e`` with the bench
+of this section (run of 2026-12-20). Lines are 99.8% covered (1,026 of 1,028) and
+branches 98.8% (424 of 429). The mutant check caught 28 of 30 mutants over all
+modules and 16 of 20 in control logic (2 more proved equivalent). The eight mutants
+that survived the bench before ``capture_reset`` and ``loop_round`` are answered
+below, by a test where the ports can show them, by a rule added to the interface
+specification, or by the reasoning that shows them equivalent at the ports.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why it survives
-   * - ``tap_sum.sv`` clip test, ``sum_i[32]`` stuck at 0
-     - two taps cannot produce a sum that sets this bit
-   * - ``carry_save_merge.sv`` LMS merge carry bit 7 stuck at 0
-     - the bit is set in 4 of 4,271 ``clk_obs`` cycles of ``collide``, and the error
-       must then cross a rounding boundary of the normalized feedback
-   * - ``adapt_shadow.sv`` apply stuck at 1
-     - the LMS shadows load one ``clk_obs`` cycle late, which shows only for an
-       apply during a pass, and the bench applies LMS settings only between passes
-   * - ``capture_unit.sv`` ``start_seen`` clear value stuck at 0
-     - no change at the ports
-   * - ``capture_unit.sv`` capture reset inverted
-     - changes only the capture buffer after an abandoned capture, whose contents
-       are not specified
-   * - ``lms_engine.sv`` ``fetch_valid`` not reset
-     - at most one more slot after an abandoned pass, which a prefix allows
-   * - ``lms_engine.sv`` bank write data loaded every cycle
-     - the same data is present at the write edge
-   * - ``capture_unit.sv`` even sample loaded every cycle
-     - the same value is present when the word is written
+     - answer
+   * - 14, ``tap_sum.sv`` all-zeros clip test, ``sum_i[32]`` stuck at 0
+     - Equivalent at TAPS = 2. The sum is 35 bits wide. A tap's I product
+       *u_i* *g_i* - *u_q* *g_q* lies within ±(2\ :sup:`31` - 2\ :sup:`15`),
+       because only a product of two -32768 operands reaches 2\ :sup:`30`, and
+       the other term of the same product is then at most 32768 x 32767 in the
+       same direction. Interpolated gains stay within their 16-bit bank words.
+       Two taps and the rounding constant therefore stay inside
+       (-2\ :sup:`32`, 2\ :sup:`32`), so a positive sum never sets bit 32, and a
+       negative one has bit 34 set, which fails the all-zeros test either way.
+   * - 16, ``carry_save_merge.sv`` Q merge, ``carry_b[7]`` stuck at 0 in the sum
+     - Killed by ``loop_round`` (``test=collide,loop_round,seed=10`` in
+       ``build/signoff/verif``). Bit 7 of the carry row of *y_q* x *G_i* is set
+       only when *G_i* ends in 11 and *y_q* *G_i* ends in 0000001, and the lost
+       bit then moves the merged product by ±128. Past bit 7 that matters only
+       when *y_i* *G_q* ends in 1111111 as well, and it moves the rounded
+       feedback only when the product sits on a rounding step of 16384 or 128
+       below one. ``loop_round`` drives exactly such samples, so every one of
+       them changes *yn* by one.
+   * - 28, ``adapt_shadow.sv`` apply stuck at 1 in ``apply && apply_seen``
+     - Equivalent. The LMS shadows then load at the apply edge *A* as before and
+       once more at *A* + 2, from the register contents of the cycle after *A*.
+       A register write lands at the ``clk_cfg`` edge after its data word, and
+       the next data word after that of the ``APPLY`` write is accepted at least
+       four ``clk_cfg`` cycles later, so no register changes at *A* and the second
+       load repeats the first. An ``rst_n`` in between resets the shadows first,
+       because ``obs_rst_n`` falls at the same ``clk_obs`` edge as ``cfg_rst_n``
+       or earlier.
+   * - 91, ``capture_unit.sv`` ``start_seen`` held at 0
+     - Equivalent. The start pulse lasts one ``clk_cfg`` cycle, so the capture is
+       armed again at its second ``clk_obs`` edge. It is already active there,
+       and ``UPDATE`` and ``LOOP_DELAY`` are reloaded unchanged, since neither
+       can be written within that cycle. A capture cannot end two ``clk_dpd``
+       cycles after arming except for a ``START`` under ``ACT_SRST``, where
+       ``CAPTURE_ACTIVE`` and the abandon event last one ``clk_obs`` cycle
+       longer. ``STATUS`` samples them only at the next two ``clk_cfg`` edges,
+       which see the same values, and the packer does not run under
+       ``ACT_SRST``.
+   * - 94, ``capture_unit.sv`` ``act_reset_dpd`` never set
+     - Settled in the specification (Capture: the input words kept by a capture
+       abandoned by ``ACT_SRST``) and in the bench's capture model, and killed by
+       ``capture_reset`` (``test=capture,capture_reset,seed=9``). The mutant keeps
+       the packer running until the capture unit drops the capture, and writes
+       the pair accepted at the ``clk_cfg`` edge that sets ``ACT_SRST`` and the
+       edge after it.
+   * - 99, ``lms_engine.sv`` ``fetch_valid`` not reset
+     - Equivalent. ``fetch_valid`` then follows ``read_valid``, which is cleared
+       at the first ``clk_obs`` edge of the reset, so it is high for at most one
+       more cycle. The engine clock runs through every reset, ``ADAPT_SRST``
+       lasts at least eight ``clk_obs`` edges (one ``CTRL`` write per four
+       ``clk_cfg`` cycles) and ``rst_n`` at least eight. In that cycle only the
+       fetch and operand data registers may load, since ``operand_valid`` and the
+       control pipeline are held in reset, and every pass loads those registers
+       again in phases 0 to 3 of a word before it uses them.
+   * - 100, ``lms_engine.sv`` ``bank_wdata_even`` loaded every cycle
+     - Equivalent. The data register of a tap is read only while its
+       ``bank_wen_even`` is high: by the bank at the next ``clk_obs`` edge and by
+       the actuator's collision copy, which is used only with the registered
+       enable. The enable is loaded at every engine edge from the condition that
+       enables the data register in the design, so at each edge where it is set
+       both load the same word, and at the others nothing reads the data.
+   * - 107, ``capture_unit.sv`` ``even_sample`` loaded every cycle
+     - Equivalent. ``even_sample`` is read only into ``pair_data``, which reaches
+       the buffer only with ``pair_ready``. That is set at the edge that takes
+       the odd sample of a pair, and the edge before it took the even sample
+       (``input_take_first`` or an even count), where the design loads
+       ``even_sample`` too. A missing sample in between ends the filling, and
+       the packer clock runs at both edges because ``packer_run`` needs
+       ``armed`` and ``armed_delayed``.
+
+The mutant check cannot prove mutants 14, 28, 91, 99, 100 and 107 within its time
+limit, because each rests on a bound or a protocol property that holds over many
+cycles, so they stay listed as survivors in its report.
 
 The RTL assertions on the enable-held configuration transfers (sources stable
 for the cycles before the apply edge) run in every bench run.

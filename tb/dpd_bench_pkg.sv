@@ -59,6 +59,8 @@ package dpd_bench_pkg;
   localparam int MODE_CONSTANT = 1;
   localparam int MODE_RAMP = 2;
   localparam int MODE_FULL_SCALE = 3;
+  localparam int MODE_SEGMENTS = 4;
+  localparam int MODE_BOUNDARY = 5;
 
   localparam int CAP_IDLE = 0;
   localparam int CAP_ARMED = 1;
@@ -79,6 +81,7 @@ package dpd_bench_pkg;
     int status;
     bit done;
     bit aborted;
+    int probe = -1;
 
     function new();
       expect_status = ST_MODEL;
@@ -412,6 +415,7 @@ package dpd_bench_pkg;
     // actuator scoreboard
 
     indexed_sample_t delay_line[8];
+    longint delay_edge[8];
     bit act_dropping = 0;
     bit act_resumed = 0;
     bit act_clear_pending = 0;
@@ -420,8 +424,10 @@ package dpd_bench_pkg;
     longint unknown_reads = 0;
 
     function void clear_delay_line();
-      for (int d = 0; d < 8; d++)
+      for (int d = 0; d < 8; d++) begin
         delay_line[d] = '0;
+        delay_edge[d] = -1;
+      end
     endfunction
 
     function void predict_taps(dpd_config_t c, int version, output int expect_i, output int expect_q);
@@ -457,9 +463,12 @@ package dpd_bench_pkg;
       int chosen;
 
       c = config_at(a);
-      for (int d = 7; d > 0; d--)
+      for (int d = 7; d > 0; d--) begin
         delay_line[d] = delay_line[d - 1];
+        delay_edge[d] = delay_edge[d - 1];
+      end
       delay_line[0] = index_sample(c.compander, in_drive_i[slot(a)], in_drive_q[slot(a)]);
+      delay_edge[0] = a;
 
       if (c.bypass) begin
         samples_checked++;
@@ -468,6 +477,8 @@ package dpd_bench_pkg;
         if (got_i != expect_i || got_q != expect_q)
           fail($sformatf("bypass output of the sample accepted at edge %0d: expected (%0d,%0d) got (%0d,%0d)",
                          a, expect_i, expect_q, got_i, got_q));
+        else
+          probe_outputs(a, got_i, got_q, event_first);
         return;
       end
 
@@ -546,9 +557,159 @@ package dpd_bench_pkg;
       for (int k = 0; k < taps; k++)
         if (predict_parity[k])
           parity_seen[k] = 1;
+      probe_outputs(a, got_i, got_q, chosen);
       event_low = chosen;
       commit_events(event_low);
     endfunction
+
+    // switch probes
+
+    // A probe is a wrong configuration that a faulty switch could leave in effect over a range of
+    // acceptance edges. It is shown once some checked output differs from what the wrong configuration
+    // gives, and a scenario fails when one of its probes is never shown, because its stimulus could
+    // then not tell a stale or early setting from the right one.
+    localparam int PROBE_SWITCH = 1;
+    localparam int PROBE_COMPANDER_EARLY = 2;
+    localparam int PROBE_COMPANDER_LATE = 4;
+    localparam int PROBE_ROUTE = 8;
+    localparam int PROBE_STALE = 16;
+    localparam int PROBE_EARLY = 32;
+    localparam int PROBE_FOREIGN = 64;
+
+    string probe_name[$];
+    longint probe_lo[$];
+    longint probe_hi[$];
+    dpd_config_t probe_wrong[$];
+    bit probe_shown[$];
+    int probe_next_apply = 0;
+    int probe_span = 16;
+    compander_t probe_foreign;
+
+    function int add_probe(string name, longint lo, longint hi, dpd_config_t wrong);
+      probe_name.push_back(name);
+      probe_lo.push_back(lo);
+      probe_hi.push_back(hi);
+      probe_wrong.push_back(wrong);
+      probe_shown.push_back(0);
+      return probe_name.size() - 1;
+    endfunction
+
+    function dpd_config_t with_segment(dpd_config_t c, compander_t source, int s);
+      c.compander.brk[s] = source.brk[s];
+      c.compander.slope[s] = source.slope[s];
+      c.compander.base[s] = source.base[s];
+      return c;
+    endfunction
+
+    function void add_apply_probes(longint a, dpd_config_t previous, dpd_config_t next, int flags);
+      dpd_config_t wrong;
+      if (flags & PROBE_SWITCH) begin
+        void'(add_probe("every setting one sample early", a - 1, a, next));
+        void'(add_probe("every setting one sample late", a, a + 1, previous));
+      end
+      if (flags & PROBE_COMPANDER_EARLY) begin
+        wrong = previous;
+        wrong.compander = next.compander;
+        void'(add_probe("compander one sample early", a - 1, a, wrong));
+      end
+      if (flags & PROBE_COMPANDER_LATE) begin
+        wrong = next;
+        wrong.compander = previous.compander;
+        void'(add_probe("compander one sample late", a, a + 1, wrong));
+      end
+      if (flags & PROBE_ROUTE) begin
+        wrong = previous;
+        wrong.bypass = next.bypass;
+        wrong.tap_delay = next.tap_delay;
+        void'(add_probe("bypass and tap delays one sample early", a - 1, a, wrong));
+        wrong = next;
+        wrong.bypass = previous.bypass;
+        wrong.tap_delay = previous.tap_delay;
+        void'(add_probe("bypass and tap delays one sample late", a, a + 1, wrong));
+      end
+      for (int s = 0; s < 8; s++) begin
+        if (flags & PROBE_STALE)
+          void'(add_probe($sformatf("old segment %0d word after the switch", s), a, a + probe_span,
+                          with_segment(next, previous.compander, s)));
+        if (flags & PROBE_FOREIGN)
+          void'(add_probe($sformatf("segment %0d word from before rst_n after the switch", s), a, a + probe_span,
+                          with_segment(next, probe_foreign, s)));
+        if (flags & PROBE_EARLY)
+          void'(add_probe($sformatf("new segment %0d word before the switch", s), a - 8, a,
+                          with_segment(previous, next.compander, s)));
+      end
+    endfunction
+
+    function bit probe_covers(int p, longint t);
+      return t >= probe_lo[p] && t < probe_hi[p];
+    endfunction
+
+    function void predict_probe(int p, longint a, int version, output int expect_i, output int expect_q);
+      dpd_config_t c;
+      longint sum_i;
+      longint sum_q;
+      c = probe_covers(p, a) ? probe_wrong[p] : config_at(a);
+      if (c.bypass) begin
+        expect_i = in_drive_i[slot(a)];
+        expect_q = in_drive_q[slot(a)];
+        return;
+      end
+      sum_i = 0;
+      sum_q = 0;
+      for (int k = 0; k < taps; k++) begin
+        indexed_sample_t u;
+        longint b;
+        longint product_i;
+        longint product_q;
+        u = delay_line[c.tap_delay[k]];
+        b = delay_edge[c.tap_delay[k]];
+        if (b >= 0)
+          u = index_sample(probe_covers(p, b) ? probe_wrong[p].compander : config_at(b).compander, sign16(u.i), sign16(u.q));
+        tap_product(u, bank_lookup(k, int'(u.entry), version), bank_lookup(k, int'(u.entry) + 1, version), product_i, product_q);
+        sum_i += product_i;
+        sum_q += product_q;
+      end
+      expect_i = output_round(sum_i);
+      expect_q = output_round(sum_q);
+    endfunction
+
+    function void probe_outputs(longint a, int got_i, int got_q, int version);
+      foreach (probe_name[p]) begin
+        int expect_i;
+        int expect_q;
+        if (probe_shown[p] || a < probe_lo[p] || a >= probe_hi[p] + 8)
+          continue;
+        predict_probe(p, a, version, expect_i, expect_q);
+        if (expect_i != got_i || expect_q != got_q)
+          probe_shown[p] = 1;
+      end
+    endfunction
+
+    function void clear_probes();
+      probe_name.delete();
+      probe_lo.delete();
+      probe_hi.delete();
+      probe_wrong.delete();
+      probe_shown.delete();
+      probe_next_apply = 0;
+      probe_span = 16;
+    endfunction
+
+    task check_probes(string where);
+      longint last;
+      last = now_edge;
+      foreach (probe_name[p])
+        if (probe_lo[p] < probe_hi[p] && probe_hi[p] > last)
+          last = probe_hi[p];
+      while (now_edge <= last + 8 + LATENCY)
+        @(posedge port.clk_dpd);
+      foreach (probe_name[p])
+        if (probe_lo[p] >= probe_hi[p])
+          fail($sformatf("%s: probe '%s' never armed", where, probe_name[p]));
+        else if (!probe_shown[p])
+          fail($sformatf("%s: the stimulus from edge %0d cannot show %s", where, probe_lo[p], probe_name[p]));
+      clear_probes();
+    endtask
 
     // feedback and input generation
 
@@ -567,7 +728,10 @@ package dpd_bench_pkg;
     real tone_weight[4];
 
     bit fb_on = 1;
+    bit fb_linear = 0;
     int amplifier_delay = 6;
+    int boundary_gain_i = 16384;
+    int boundary_gain_q = 0;
     longint fb_gap_edge[$];
 
     function void setup_tones();
@@ -614,6 +778,52 @@ package dpd_bench_pkg;
           if (ramp_span < 32768 && sweep % 3 == 2)
             i = 0;
         end
+        // segment (3t mod 8) of both switch companders, so every eight samples visit every segment
+        MODE_SEGMENTS: begin
+          int segment;
+          int low;
+          int high;
+          segment = int'((t * 3) % 8);
+          low = (segment == 0) ? 200 : 4500 * segment + 800;
+          high = (segment == 7) ? 37500 : 4500 * segment + 4300;
+          forever begin
+            int ir;
+            int qr;
+            int r;
+            ir = (segment == 7) ? random_range(29000, 32767) : random_range(low, high * 50 / 51);
+            qr = random_range(0, (segment == 7) ? ir : ir / 5);
+            r = magnitude(ir, qr);
+            if (r >= low && r < high) begin
+              i = random32() % 2 ? ir : -ir;
+              q = random32() % 2 ? qr : -qr;
+              break;
+            end
+          end
+          if (random32() % 2) begin
+            int swap;
+            swap = i;
+            i = q;
+            q = swap;
+          end
+        end
+        // The Q loop-gain product sits exactly on a rounding step of the normalized feedback or 128 below
+        // it, with y_q G_i ending in 0000001 and y_i G_q in 1111111 (G_i ending in 11). Only then does the
+        // carry that the Q merge takes into bit 7 of its sum row decide the rounded value.
+        MODE_BOUNDARY: begin
+          int start;
+          q = (random_range(-30000, 30000) & ~127) | inverse128(boundary_gain_i);
+          start = (random_range(-30000, 30000) & ~127) | (-inverse128(boundary_gain_q) & 127);
+          i = start;
+          for (int n = 0; n < 128; n++) begin
+            longint residue;
+            i = (start + 128 * n > 30000) ? start + 128 * n - 60032 : start + 128 * n;
+            residue = (longint'(q) * boundary_gain_i + longint'(i) * boundary_gain_q + 8192) % 16384;
+            if (residue < 0)
+              residue += 16384;
+            if (residue == 0 || residue == 16256)
+              break;
+          end
+        end
         MODE_FULL_SCALE: begin
           int pick;
           pick = int'(random32() % 8);
@@ -635,6 +845,13 @@ package dpd_bench_pkg;
           q = clamp16(int'(im * in_amplitude * 32767.0 * 1.4) + int'(random32() % 64) - 32);
         end
       endcase
+    endfunction
+
+    function int inverse128(int odd);
+      for (int v = 1; v < 128; v += 2)
+        if (((v * odd) & 127) == 1)
+          return v;
+      return 1;
     endfunction
 
     function bit fb_gap(longint t);
@@ -697,15 +914,38 @@ package dpd_bench_pkg;
       return {16'(q), 16'(i)};
     endfunction
 
-    function void abandon_capture(string reason);
+    longint kept_t0;
+    longint kept_end = -1;
+
+    // input_end is the clk_cfg edge at which ACT_SRST is set. Input words whose later sample was accepted
+    // before it are written, and the other input words keep their contents.
+    function void abandon_capture(string reason, longint input_end = -1);
       note($sformatf("capture abandoned: %s", reason));
       if (capture_state == CAP_PASS) begin
         pass_abandoned = 1;
       end else begin
         for (int w = 0; w < WINDOW; w++)
-          capture_known[w] = 0;
+          if (input_end < 0 || w >= WINDOW / 2 || (capture_state == CAP_FILLING && capture_t0 + 2 * w + 1 < input_end))
+            capture_known[w] = 0;
+        if (input_end >= 0 && capture_state == CAP_FILLING) begin
+          kept_t0 = capture_t0;
+          kept_end = input_end;
+        end
       end
       capture_state = CAP_IDLE;
+    endfunction
+
+    // the last of those samples is driven after the CTRL word is taken
+    function void keep_input_words(longint t);
+      if (kept_end < 0 || t < kept_end)
+        return;
+      for (int w = 0; w < WINDOW / 2; w++)
+        if (kept_t0 + 2 * w + 1 < kept_end) begin
+          capture_buffer[w] = {sample_word(in_drive_i[slot(kept_t0 + 2 * w + 1)], in_drive_q[slot(kept_t0 + 2 * w + 1)]),
+                               sample_word(in_drive_i[slot(kept_t0 + 2 * w)], in_drive_q[slot(kept_t0 + 2 * w)])};
+          capture_known[w] = 1;
+        end
+      kept_end = -1;
     endfunction
 
     function void complete_capture(longint t);
@@ -849,7 +1089,7 @@ package dpd_bench_pkg;
           if (in_class[slot(a)] == CLASS_MUST)
             in_class[slot(a)] = CLASS_MAYBE_SET;
         if (capture_state == CAP_ARMED || capture_state == CAP_FILLING)
-          abandon_capture("actuator soft reset");
+          abandon_capture("actuator soft reset", t + 4);
         else if (capture_state == CAP_PASS)
           note("actuator soft reset during a pass");
       end
@@ -882,8 +1122,14 @@ package dpd_bench_pkg;
           case (address)
             REG_CTRL: control_written(t, value);
             REG_APPLY: begin
-              if (value[0])
+              if (value[0]) begin
+                dpd_config_t previous;
+                previous = config_at(t + 7);
                 schedule_config(t + 8, config_from_registers());
+                if (probe_next_apply != 0)
+                  add_apply_probes(t + 8, previous, config_from_registers(), probe_next_apply);
+                probe_next_apply = 0;
+              end
             end
             REG_CAPTURE: begin
               if (value[0]) begin
@@ -901,6 +1147,11 @@ package dpd_bench_pkg;
             REG_STATUS: ;
             default: registers[address] = value & register_mask(address);
           endcase
+          if (r.probe >= 0) begin
+            probe_lo[r.probe] = t;
+            probe_hi[r.probe] = t + 40;
+            probe_wrong[r.probe] = config_from_registers();
+          end
         end
         OP_TABLE_WRITE: begin
           if (index >= 2 && index % 2 == 0) begin
@@ -1203,6 +1454,10 @@ package dpd_bench_pkg;
         src_i = out_seen_i[slot(t - amplifier_delay)];
         src_q = out_seen_q[slot(t - amplifier_delay)];
         amplifier(src_i, src_q, fi, fq);
+        if (fb_linear) begin
+          fi = in_drive_valid[slot(t - amplifier_delay)] ? in_drive_i[slot(t - amplifier_delay)] : 0;
+          fq = in_drive_valid[slot(t - amplifier_delay)] ? in_drive_q[slot(t - amplifier_delay)] : 0;
+        end
         feedback_i[slot(t)] = fi;
         feedback_q[slot(t)] = fq;
       end
@@ -1234,6 +1489,7 @@ package dpd_bench_pkg;
         in_class[slot(t)] = CLASS_MUST;
 
       capture_step(t);
+      keep_input_words(t);
     endfunction
 
     // scenario helpers
@@ -1442,6 +1698,11 @@ package dpd_bench_pkg;
             1: begin
               gain = 0.2 + 1.6 * x;
               angle = 0.5 * real'(k) + 3.0 * x;
+            end
+            // steep but below unity in sum, so that no output clips
+            3: begin
+              gain = (k == 0) ? 0.25 + 0.4 * x : 0.05 + 0.15 * x;
+              angle = 0.5 * real'(k) + 2.5 * x;
             end
             default: begin
               gain = (k == 0) ? 1.0 : 0.0;
@@ -2615,6 +2876,268 @@ package dpd_bench_pkg;
       wait_edges(200);
     endtask
 
+
+    // configuration switch
+
+    function compander_t switch_compander(bit second);
+      compander_t c;
+      for (int s = 0; s < 8; s++) begin
+        if (second) begin
+          c.brk[s] = 16'((s == 0) ? 4321 : 4500 * s + 600);
+          c.slope[s] = 12'(80 + 9 * s);
+          c.base[s] = 14'(1600 * s + 900);
+        end else begin
+          c.brk[s] = 16'((s == 0) ? 1234 : 4500 * s);
+          c.slope[s] = 12'(60 + 8 * s);
+          c.base[s] = 14'(1600 * s);
+        end
+      end
+      return c;
+    endfunction
+
+    function packet_request write_request(int address, int value);
+      packet_request r;
+      r = make_request((OP_REG_WRITE << 28) | address);
+      r.words.push_back(value);
+      return r;
+    endfunction
+
+    // words 0 to 7 are COMP_SEG, 8 to 15 COMP_BASE
+    function packet_request compander_request(compander_t c, int word);
+      if (word < 8)
+        return write_request(REG_COMP_SEG + word, {4'd0, c.slope[word], c.brk[word]});
+      return write_request(REG_COMP_BASE + word - 8, int'(c.base[word - 8]));
+    endfunction
+
+    task queue_compander(compander_t c, int last);
+      for (int n = 1; n <= 16; n++)
+        issue(compander_request(c, (last + n) % 16));
+    endtask
+
+    task apply_probed(int flags);
+      probe_next_apply = flags;
+      send(write_request(REG_APPLY, 1));
+    endtask
+
+    task test_apply_timing();
+      int every;
+      compander_t companders[2];
+      packet_request r;
+      every = PROBE_SWITCH | PROBE_COMPANDER_EARLY | PROBE_COMPANDER_LATE | PROBE_ROUTE | PROBE_STALE | PROBE_EARLY;
+      companders[0] = switch_compander(0);
+      companders[1] = switch_compander(1);
+      bring_up();
+      setup_tones();
+      shape_tables(3);
+      load_tables();
+      in_mode = MODE_SEGMENTS;
+      in_on = 1;
+      queue_compander(companders[0], 15);
+      issue(write_request(REG_TAP_DELAY, tap_delay_word(1, 4, 6)));
+      apply_probed(0);
+      wait_edges(100);
+
+      // compander writes with the apply right behind, each word written last once
+      for (int n = 0; n < 16; n++) begin
+        queue_compander(companders[(n + 1) % 2], n);
+        apply_probed(every & ~PROBE_ROUTE);
+        check_probes($sformatf("apply right behind compander word %0d", n));
+      end
+
+      // one register write right behind the apply packet
+      for (int n = 0; n < 18; n++) begin
+        compander_t other;
+        packet_request poke;
+        other = companders[n % 2];
+        queue_compander(companders[(n + 1) % 2], 15);
+        issue(write_request(REG_TAP_DELAY, (n % 2) ? tap_delay_word(2, 5, 0) : tap_delay_word(0, 3, 0)));
+        issue(write_request(REG_CONFIG, 32'h40));
+        probe_next_apply = every;
+        issue(write_request(REG_APPLY, 1));
+        if (n < 16)
+          poke = compander_request(other, n);
+        else if (n == 16)
+          poke = write_request(REG_TAP_DELAY, tap_delay_word(7, 1, 0));
+        else
+          poke = write_request(REG_CONFIG, 32'h41);
+        poke.probe = add_probe($sformatf("write %08h to register %02h after the apply", poke.words[1], poke.words[0] & 255), 0, 0, reset_config());
+        send(poke);
+        check_probes($sformatf("register write %0d right behind an apply", n));
+      end
+
+      // two apply packets back to back
+      for (int n = 0; n < 4; n++) begin
+        queue_compander(companders[(n + 1) % 2], 4 * n + 3);
+        issue(write_request(REG_TAP_DELAY, tap_delay_word(n, 7 - n, 0)));
+        issue(write_request(REG_CONFIG, 32'h40));
+        probe_next_apply = every;
+        issue(write_request(REG_APPLY, 1));
+        send(write_request(REG_APPLY, 1));
+        check_probes($sformatf("second of two applies back to back, round %0d", n));
+      end
+
+      // an apply as the first packet after rst_n, then the first settings as soon as they can be written
+      probe_foreign = config_at(now_edge).compander;
+      reset_request = 1;
+      wait_edges(30);
+      r = write_request(REG_APPLY, 1);
+      probe_next_apply = PROBE_FOREIGN;
+      issue(r);
+      reset_request = 0;
+      while (release_edge == NEVER)
+        @(posedge port.clk_dpd);
+      wait_request(r, 400);
+      if (r.word_edge.size() == 0 || r.word_edge[0] != release_edge + 18)
+        fail("the apply after rst_n was not the header taken at edge 19");
+      queue_compander(companders[1], 15);
+      issue(write_request(REG_TAP_DELAY, tap_delay_word(3, 6, 0)));
+      apply_probed(every);
+      check_probes("apply at once after rst_n");
+
+      // apply inside an actuator soft reset, cleared right behind it
+      write_control(CTRL_ACT_SRST);
+      queue_compander(companders[0], 15);
+      issue(write_request(REG_TAP_DELAY, tap_delay_word(5, 2, 0)));
+      probe_span = 150;
+      probe_next_apply = PROBE_STALE;
+      issue(write_request(REG_APPLY, 1));
+      write_control(0);
+      check_probes("apply inside an actuator soft reset");
+
+      // the clear right ahead of the apply
+      write_control(CTRL_ACT_SRST);
+      queue_compander(companders[1], 15);
+      issue(write_request(REG_TAP_DELAY, tap_delay_word(1, 4, 0)));
+      issue(write_request(REG_CTRL, 0));
+      apply_probed(every);
+      check_probes("apply right behind the clear of an actuator soft reset");
+
+      // the soft reset right behind the apply
+      queue_compander(companders[0], 15);
+      issue(write_request(REG_TAP_DELAY, tap_delay_word(6, 0, 0)));
+      probe_span = 250;
+      probe_next_apply = PROBE_STALE;
+      issue(write_request(REG_APPLY, 1));
+      write_control(CTRL_ACT_SRST);
+      wait_edges(60);
+      write_control(0);
+      check_probes("actuator soft reset right behind an apply");
+
+      // compander, bypass and tap delays in one apply, both ways
+      queue_compander(companders[1], 15);
+      issue(write_request(REG_TAP_DELAY, tap_delay_word(2, 5, 0)));
+      issue(write_request(REG_CONFIG, 32'h41));
+      apply_probed(0);
+      wait_edges(60);
+      queue_compander(companders[0], 15);
+      issue(write_request(REG_TAP_DELAY, tap_delay_word(0, 7, 0)));
+      issue(write_request(REG_CONFIG, 32'h40));
+      apply_probed(PROBE_SWITCH | PROBE_ROUTE | PROBE_COMPANDER_EARLY | PROBE_COMPANDER_LATE | PROBE_STALE);
+      check_probes("bypass off with a new compander and tap delays");
+      queue_compander(companders[1], 15);
+      issue(write_request(REG_TAP_DELAY, tap_delay_word(3, 1, 0)));
+      issue(write_request(REG_CONFIG, 32'h41));
+      apply_probed(PROBE_SWITCH | PROBE_ROUTE | PROBE_COMPANDER_EARLY | PROBE_EARLY);
+      check_probes("bypass on with a new compander and tap delays");
+      wait_edges(100);
+    endtask
+
+    task test_loop_round();
+      bring_up();
+      setup_tones();
+      shape_tables(0);
+      load_tables();
+      fb_linear = 1;
+      amplifier_delay = 30;
+      reg_write(REG_LOOP_DELAY, amplifier_delay);
+      in_mode = MODE_BOUNDARY;
+      in_on = 1;
+      for (int round = 0; round < 4; round++) begin
+        boundary_gain_i = 16384 + 4 * random_range(-15, 15) + 3;
+        boundary_gain_q = random_range(-30, 30) * 2 + 1;
+        reg_write(REG_LOOP_GAIN, {16'(boundary_gain_q), 16'(boundary_gain_i)});
+        reg_write(REG_CONFIG, 32'h00);
+        apply_config();
+        wait_edges(40);
+        start_capture(1);
+        wait_capture_end();
+        wait_pass_done();
+        check_tables();
+      end
+      wait_edges(100);
+    endtask
+
+    task test_capture_reset();
+      int offsets[5] = '{-1, 12, 61, 126, 150};
+      bring_up();
+      setup_tones();
+      shape_tables(0);
+      load_tables();
+      in_mode = MODE_SIGNAL;
+      in_on = 1;
+      reg_write(REG_LOOP_DELAY, 200);
+      foreach (offsets[n]) begin
+        capture_and_check(200, 0);
+        if (offsets[n] < 0) begin
+          in_on = 0;
+          wait_edges(40);
+          start_capture(0);
+        end else begin
+          start_capture(0);
+          while (capture_state != CAP_FILLING)
+            @(posedge port.clk_dpd);
+          while (now_edge < capture_t0 + offsets[n] + random_range(0, 3))
+            @(posedge port.clk_dpd);
+        end
+        write_control(CTRL_ACT_SRST);
+        wait_edges(30);
+        write_control(0);
+        in_on = 1;
+        expect_status_bits(STATUS_ABANDON_RESET, STATUS_CAPTURE_ACTIVE | STATUS_CAPTURE_DONE, "actuator soft reset in a capture");
+        clear_status();
+        capture_read(0, 64);
+      end
+      wait_edges(100);
+    endtask
+
+    task reset_scenario();
+      in_on = 0;
+      in_mode = MODE_SIGNAL;
+      in_amplitude = 0.7;
+      in_script_valid.delete();
+      in_script_i.delete();
+      in_script_q.delete();
+      fb_on = 1;
+      fb_linear = 0;
+      fb_gap_edge.delete();
+      amplifier_delay = 6;
+      pkt_gap_percent = 0;
+      pkt_backpressure_percent = 0;
+      clear_probes();
+      wait_edges(LATENCY + 8);
+    endtask
+
+    task run_test(string name);
+      case (name)
+        "workload": test_workload();
+        "reset_hard": test_reset_hard();
+        "reset_pass": test_reset_pass();
+        "reset_act": test_reset_act();
+        "reset_adapt": test_reset_adapt();
+        "full_scale": test_full_scale();
+        "apply": test_apply();
+        "apply_timing": test_apply_timing();
+        "ports": test_ports();
+        "capture": test_capture();
+        "capture_reset": test_capture_reset();
+        "collide": test_collide();
+        "loop_round": test_loop_round();
+        "parity": test_parity();
+        "packets": test_packets();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
     task run();
       int limit;
       void'($value$plusargs("test=%s", test_name));
@@ -2649,21 +3172,25 @@ package dpd_bench_pkg;
         end
       join_none
 
-      case (test_name)
-        "workload": test_workload();
-        "reset_hard": test_reset_hard();
-        "reset_pass": test_reset_pass();
-        "reset_act": test_reset_act();
-        "reset_adapt": test_reset_adapt();
-        "full_scale": test_full_scale();
-        "apply": test_apply();
-        "ports": test_ports();
-        "capture": test_capture();
-        "collide": test_collide();
-        "parity": test_parity();
-        "packets": test_packets();
-        default: fail($sformatf("unknown test %s", test_name));
-      endcase
+      // a run may list several tests, each after its own reset and from its own random state
+      begin
+        string names[$];
+        int first;
+        first = 0;
+        for (int n = 0; n <= test_name.len(); n++)
+          if (n == test_name.len() || test_name[n] == ",") begin
+            names.push_back(test_name.substr(first, n - 1));
+            first = n + 1;
+          end
+        foreach (names[n]) begin
+          if (n > 0) begin
+            reset_scenario();
+            random_state = 32'h9E37_79B9 ^ ((seed + 1000 * n) * 32'h0101_0101 + 1);
+            void'(random32());
+          end
+          run_test(names[n]);
+        end
+      end
 
       if (samples_checked == 0)
         fail("no output sample was checked");
