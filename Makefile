@@ -96,3 +96,4 @@ clean-flow:
 include mk/test.mk
 include mk/checks.mk
 include mk/route.mk
+include mk/views.mk
