@@ -1,7 +1,8 @@
 source $::env(FLOW_SCRIPTS)/scan_swap.tcl
 
 # core size
-# the core is sized from the scan netlist, before any repair, at 54% utilization and 4:1
+# the outline is fixed at the 257.094 x 66.15 um die that 54% starting utilization gave at RTL
+# freeze, and the starting utilization of each run's scan netlist is reported against it
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -16,14 +17,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization 0.54
-set aspect 4.0
-set row_height 0.270
-set site_width 0.054
 set margin 1.08
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set core_width [expr {4721 * 0.054}]
+set core_height [expr {237 * 0.270}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
