@@ -230,6 +230,19 @@ copies are therefore enable-held. They also fit one ``clk_dpd`` period (section
 *Budgets*). Where the constraints relax them with a multicycle path, this hold is
 its reason, and assertions in the RTL check it.
 
+The compander settings (336 bits) have no transfer copy in the actuator. A
+three-bit counter on ``clk_dpd`` selects one of eight 42-bit words of the register
+file's outputs (word *w* holds BRK[*w*], SLOPE[*w*] and BASE[*w*]). A refresh
+register beside the register file loads that word and a one-hot select every
+cycle, and a staging copy beside the index unit writes the selected word one cycle
+later. Only these 50 wires cross the strip, on ordinary single-cycle paths. The
+active copy loads the staging copy at edge *A* + 4, as before. The eight staging
+writes before that edge carry the register file's values of edges *A* - 5 to
+*A* + 2, in which it is never written, so the staging copy then equals the values
+at the apply edge. The assertions ``staging_check`` and ``apply_edge_held`` check
+this in every bench run. The design review (section *Compander configuration
+refresh path*) works the cases through.
+
 
 Clocking
 --------
@@ -277,6 +290,58 @@ synchronous paths.
 
 The counter registers also drive ``obs_phase`` and ``cfg_phase``, which give the
 feedback and packet neighbours the phase of the divided clocks.
+
+The layout builds the trees from a plan (scripts ``cts_prepare.tcl`` and
+``cts.tcl`` of the flow), in the steps below. Every register then sees a buffer or
+gate of the trunk, one cell of its group and a tree of the tree builder, whichever
+clock it is on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - step
+     - construction
+   * - clock unit
+     - The cells of ``clock_reset`` (root mux and its select inverter, divider,
+       reset synchronizers and reset registers) are placed in one cluster beside
+       the ``clk_dpd`` pin and held there.
+   * - trunk
+     - A ``BUFx16f`` beside the unit drives a second one at a quarter of the strip,
+       which drives a third at the middle. That one drives two branch buffers at
+       one and three quarters, which make an H, and each branch net reaches two
+       quarters of the strip. The trunk nets run on M5 and above at double width
+       and spacing.
+   * - quarters
+     - The registers of each clock are taken by quarter of the strip, and each
+       unit gate's registers by quarter too. Groups over 400 registers are cut
+       into rows of equal size.
+   * - ``clk_dpd`` groups
+     - Each group hangs on its branch net through a ``BUFx12f`` at its middle, and
+       each unit gate (``ICGx2``, one copy per quarter) through a ``BUFx12f`` beside
+       it.
+   * - divided groups
+     - Each group of ``clk_obs`` or ``clk_cfg`` registers and each unit gate below
+       a divider gate gets its own copy of that divider gate (``ICGx4``) beside it,
+       fed from the branch net, and the group its ``BUFx12f``. All copies of a divider
+       gate share its enable and ``test_mode``, and one generated clock is defined
+       on all their outputs (``clocks/obs_gate/gate_cell*``).
+   * - trees
+     - The tree builder works below the group buffers and unit gates only, one net
+       at a time.
+   * - balance
+     - A group whose registers arrive more than 10 ps ahead of the latest group of
+       50 registers or more of its clock gets a smaller group cell (buffer or unit
+       gate), the size that brings its mean nearest to 5 ps ahead of that group.
+   * - macros
+     - Each register-file clock pin gets a buffer on the net of its own clock and
+       gate that brings it closest to 30 ps ahead of the registers of that clock
+       within 30 um.
+
+Compared with a divided tree that starts at one gate at the root, the copies at the
+groups put the same cell count and nearly the same delay between the trunk and
+every register, so the divided means come within a few tens of ps of ``clk_dpd``'s
+without delay chains, and the enables run along the strip as data.
 
 .. list-table::
    :header-rows: 1
@@ -336,9 +401,11 @@ Floorplan
 ---------
 
 The outline is a 4:1 strip at a starting utilization of 54%, measured on the scan
-netlist after the flop swap and before any repair. The floorplan script sizes the
-core from the cells and macros of the scan netlist of each run. The table gives
-the sizing of run r04 at ``TAPS`` = 2.
+netlist after the flop swap and before any repair. The outline was sized from the
+scan netlist of run r04 at ``TAPS`` = 2, in the table below, and is fixed since the
+RTL freeze at a die of 257.094 x 66.15 um (17,007 um2). The floorplan script keeps
+it whatever the netlist does and reports each run's starting utilization against
+it.
 
 .. list-table::
    :header-rows: 1
@@ -405,11 +472,10 @@ the west edge), and the widths below are for the r04 core.
      - packet unit and register file in a region over the whole zone, ``pkt_*``
        pins on the east edge
 
-The index unit and the actuator shadows belong under the ``in_*`` pins, but the
-336 compander wires from the register file pull them towards the packet zone. The
-two regions hold both ends, so that only the multicycle transfer crosses the
-strip. The region edges lie on the site grid, and the regions stop 3.24 um short
-of the core edges, where the port buffers are placed.
+The index unit and the actuator shadows belong under the ``in_*`` pins. They are
+placed without a region. The compander reaches the actuator over the 50-wire
+refresh path (section *Configuration shadows*), which replaced 336 wires from the
+register file that pulled the shadows and the index unit towards the packet zone.
 
 The macro pins are on one side edge of each macro. In a tap column the even
 bank is mirrored and the odd bank is not, and their pins face each other across a
@@ -889,3 +955,8 @@ GDS and sign-off. That commit's last change came from a routed-timing report: th
 clock gate takes its enable from register outputs only (run f01 measured the old enable path at
 -162 ps after the tree). Every later change to ``rtl/`` needs a reason from a report, a review
 finding or a failing test, named in its commit message and in the run record that follows it.
+
+Commit ``8c74d5e`` changed ``actuator_shadow`` only, for the compander refresh path (section
+*Configuration shadows*). The reason is the placement report of runs r04 and r05 and the routed
+slack of run f05. The change was reviewed before it was written (design review, section
+*Compander configuration refresh path*).

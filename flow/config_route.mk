@@ -8,7 +8,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
                                 -root_buf BUFx12f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 10
+# routing took 8 to 14 ps of hold from the placement estimate at FF in runs f02 to f05, so
+# the repair before routing keeps 15 ps and the routed ECO mends the rest
+export HOLD_SLACK_MARGIN      = 15
 export MIN_CLK_ROUTING_LAYER  = M5
 
 # routing

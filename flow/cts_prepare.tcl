@@ -1,62 +1,310 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_west [$core xMin]
+set core_width [expr {[$core xMax] - [$core xMin]}]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+
+proc um {value} {
+  return [expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron]))}]
+}
+
+proc add_cell {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 970 "Cannot create $name ($master)."
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc add_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# clock unit
+# the unit's cells are placed in a cluster beside clk_dpd and held there, so that no later repair
+# pulls the root mux away from its select inverter (run f05: 100 um apart, 0.349 ns of slew)
+set clock_pin [[$block findBTerm clk_dpd] getBBox]
+set unit_x [expr {$core_west + [um 1.0]}]
+set unit_y [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]
+set unit_cells {}
+foreach inst [$block getInsts] {
+  if {[string match clocks/* [$inst getName]] && ![regexp {_gate/gate_cell} [$inst getName]]} {
+    lappend unit_cells $inst
+  }
+}
+set columns [expr {int(ceil(sqrt([llength $unit_cells] / 2.0)))}]
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $unit_cells] {
+  $inst setLocation [expr {$unit_x + ($index % $columns) * [um 1.2]}] \
+    [expr {$unit_y + ($index / $columns - 2) * [um 0.27]}]
+  $inst setPlacementStatus PLACED
+  incr index
+}
+utl::info FLW 971 "Placed [llength $unit_cells] clock unit cells beside clk_dpd."
+
 # register-file clock pins
-# the tree builder gives the register files a tree of their own, clocked well ahead of the
-# registers, so their clock pins leave the tree here and cts.tcl hangs them on it again
+# the tree builder would give the register files a tree of their own, so their clock pins leave the
+# clock nets here and cts.tcl hangs each on a net of its own clock's tree after the tree is built
+set obs_gate [$block findInst clocks/obs_gate/gate_cell]
+set cfg_gate [$block findInst clocks/cfg_gate/gate_cell]
+set root_net [[$obs_gate findITerm CLK] getNet]
+set obs_net [[$obs_gate findITerm GCLK] getNet]
+set cfg_net [[$cfg_gate findITerm GCLK] getNet]
 set ::macro_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni {rclk wclk} || [$iterm getNet] eq "NULL"} {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getName] ni {rclk wclk} || $net eq "NULL"} {
       continue
     }
-    lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+    if {$net eq $root_net} {
+      set source clk_dpd
+    } elseif {$net eq $obs_net} {
+      set source clk_obs
+    } elseif {$net eq $cfg_net} {
+      set source clk_cfg
+    } else {
+      set source [[[$net getFirstOutput] getInst] getName]
+    }
+    lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] $source]
     $iterm disconnect
   }
 }
 utl::info FLW 951 "Took [llength $::macro_clock_pins] register-file clock pins off the clock nets."
 
-# divider gates
-# the placer keeps each divider gate beside the divider at the clock root, while its registers
-# spread over the block, so the gated tree began with a long wire (about 100 ps in the first
-# tree of this run). Each divider gate moves to the middle of its clock's registers before the
-# tree is built; cts.tcl then hangs its clock pin on the clk_dpd tree there.
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-foreach {clock gate_name} {clk_obs clocks/obs_gate/gate_cell clk_cfg clocks/cfg_gate/gate_cell} {
-  set gate [[ord::get_db_block] findInst $gate_name]
-  if {$gate eq "NULL"} {
-    utl::error FLW 962 "No divider gate $gate_name."
-  }
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins -clock $clock] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+# taps
+# four taps along the strip, each feeding the registers of its quarter, and every register two
+# cells below its tap: a divider gate copy or a buffer, then a unit gate or a group buffer
+set taps 4
+set tap_width [expr {$core_width / $taps}]
+proc tap_of {iterm west width taps} {
+  lassign [$iterm getAvgXY] found x y
+  return [expr {max(0, min($taps - 1, int(($x - $west) / $width)))}]
+}
+
+set loads [dict create]
+set ::gate_nets [dict create]
+foreach {domain net} [list clk_dpd $root_net clk_obs $obs_net clk_cfg $cfg_net] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || $inst in [list $obs_gate $cfg_gate]} {
       continue
     }
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      dict lappend loads $domain,[tap_of $iterm $core_west $tap_width $taps],registers $iterm
+      continue
+    }
+    dict set ::gate_nets [$inst getName] {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        dict lappend loads $domain,[tap_of $load $core_west $tap_width $taps],gate,[$inst getName] $load
+      }
+    }
   }
-  if {$count == 0} {
-    utl::error FLW 963 "No registers found on $clock."
-  }
-  lassign [$gate getLocation] old_x old_y
-  $gate setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
-  $gate setPlacementStatus PLACED
-  utl::info FLW 964 [format "Moved %s from (%.1f, %.1f) to the middle of %d %s registers (%.1f, %.1f) um." \
-    $gate_name [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] $count $clock \
-    [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
 }
+
+# trunk
+# an H from the middle of the strip, fed from the clock unit, on the upper layers at double width
+# and spacing. Its two branch nets each reach two quarters of the strip, whose cells hang on them,
+# so every quarter sits the same four buffers from the root.
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
+set trunk_master BUFx16f_ASAP7_75t_L
+set tap_x {}
+for {set tap 0} {$tap < $taps} {incr tap} {
+  lappend tap_x [expr {int($core_west + ($tap + 0.5) * $tap_width)}]
+}
+set root [add_cell $trunk_master clocks/trunk_root [expr {$unit_x + [um 10]}] $unit_y]
+set feed [add_cell $trunk_master clocks/trunk_feed [expr {$core_west + $core_width / 4}] $core_middle]
+set middle [add_cell $trunk_master clocks/trunk_middle [expr {$core_west + $core_width / 2}] $core_middle]
+set west [add_cell $trunk_master clocks/trunk_west [expr {$core_west + $core_width / 4}] $core_middle]
+set east [add_cell $trunk_master clocks/trunk_east [expr {$core_west + 3 * $core_width / 4}] $core_middle]
+
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+  }
+}
+[$root findITerm A] connect $root_net
+set trunk_nets [list $root_net]
+foreach {driver loads_of} [list $root [list $feed] $feed [list $middle] $middle [list $west $east] $west {} $east {}] {
+  set net [add_net [string map {/ _} [$driver getName]]]
+  [$driver findITerm Y] connect $net
+  foreach load $loads_of {
+    [$load findITerm A] connect $net
+  }
+  lappend trunk_nets $net
+}
+set branches [lrange $trunk_nets end-1 end]
+
+# tap cells
+# the divided clocks get a copy of their divider gate at each tap, all copies under the one
+# generated clock of each. Below the tap each group of registers gets a buffer, and each unit's
+# own gate a copy in every quarter that holds its registers, so the tree builder works on one
+# quarter at a time.
+set group_master BUFx12f_ASAP7_75t_L
+set unit_gate_master ICGx2_ASAP7_75t_L
+
+proc middle_of {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc gate_copy {original name master x y clock_net} {
+  set block [ord::get_db_block]
+  set cell [$block findInst $name]
+  if {$cell eq "NULL"} {
+    set cell [add_cell $master $name $x $y]
+  } else {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  foreach pin {ENA SE} {
+    [$cell findITerm $pin] connect [[$original findITerm $pin] getNet]
+  }
+  [$cell findITerm CLK] disconnect
+  [$cell findITerm CLK] connect $clock_net
+  return $cell
+}
+
+# groups of more than 400 registers are cut into rows of equal size, so that no tree below a
+# group cell grows a level deeper than the rest
+proc split_rows {iterms limit} {
+  set count [llength $iterms]
+  set pieces [expr {($count + $limit - 1) / $limit}]
+  set sorted [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}
+  }}} $iterms]
+  set parts {}
+  for {set piece 0} {$piece < $pieces} {incr piece} {
+    lappend parts [lrange $sorted [expr {$piece * $count / $pieces}] [expr {($piece + 1) * $count / $pieces - 1}]]
+  }
+  return $parts
+}
+
+# every group and unit gate of a divided clock gets a copy of its divider gate beside it, fed
+# from the trunk, so that the copy drives a short wire only
+proc divider_copy {domain x y branch} {
+  set block [ord::get_db_block]
+  set original [$block findInst [expr {$domain eq "clk_obs" ? "clocks/obs_gate/gate_cell" : "clocks/cfg_gate/gate_cell"}]]
+  set name [$original getName]
+  set copies [dict size [dict filter $::tap_nets key $domain,*]]
+  if {$copies > 0} {
+    set name ${name}_$copies
+  }
+  set cell [gate_copy $original $name ICGx4_ASAP7_75t_L [expr {$x - [um 1.5]}] $y $branch]
+  set net [[$cell findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    set net [add_net clocks_[string range $domain 4 end]_copy_$copies]
+    [$cell findITerm GCLK] connect $net
+  }
+  dict set ::tap_nets $domain,$copies [$net getName]
+  return $net
+}
+
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+set ::tree_roots {}
+set ::tap_nets [dict create]
+set ::root_domain [dict create]
+set ::group_roots [dict create]
+for {set tap 0} {$tap < $taps} {incr tap} {
+  set x [lindex $tap_x $tap]
+  set branch [lindex $branches [expr {$tap < $taps / 2 ? 0 : 1}]]
+  foreach domain {clk_dpd clk_obs clk_cfg} {
+    set keys [dict keys $loads $domain,$tap,*]
+    if {[llength $keys] == 0} {
+      continue
+    }
+    set short [string range $domain 4 end]
+
+    set registers 0
+    foreach key $keys {
+      set all [dict get $loads $key]
+      incr registers [llength $all]
+      set parts [split_rows $all 400]
+      for {set part 0} {$part < [llength $parts]} {incr part} {
+        set iterms [lindex $parts $part]
+        set suffix [expr {[llength $parts] > 1 ? "_$part" : ""}]
+        lassign [middle_of $iterms] gx gy
+        set tap_net $branch
+        if {$domain ne "clk_dpd"} {
+          set tap_net [divider_copy $domain $gx $gy $branch]
+        } elseif {![string match *,registers $key]} {
+          set feed_name clocks/gate_feed_${tap}_[string map {/ _} [lindex [split $key ,] 3]]$suffix
+          set feed [add_cell $group_master $feed_name [expr {$gx - [um 1.5]}] $gy]
+          set tap_net [add_net [string map {/ _} $feed_name]]
+          [$feed findITerm A] connect $branch
+          [$feed findITerm Y] connect $tap_net
+        }
+        if {[string match *,registers $key]} {
+          set group [add_cell $group_master clocks/group_${tap}_$short$suffix $gx $gy]
+          set group_net [add_net clocks_group_${tap}_$short$suffix]
+          [$group findITerm A] connect $tap_net
+          [$group findITerm Y] connect $group_net
+          dict lappend ::group_roots $domain [$group_net getName]
+        } else {
+          set gate_name [lindex [split $key ,] 3]
+          set original [$block findInst $gate_name]
+          set name $gate_name
+          if {[llength [dict get $::gate_nets $gate_name]] > 0} {
+            set name ${gate_name}_$tap$suffix
+          }
+          set gate [gate_copy $original $name $unit_gate_master $gx $gy $tap_net]
+          set group_net [[$gate findITerm GCLK] getNet]
+          if {$group_net eq "NULL"} {
+            set group_net [add_net [string map {/ _} $name]]
+            [$gate findITerm GCLK] connect $group_net
+          }
+          dict lappend ::gate_nets $gate_name [$group_net getName]
+        }
+        move_loads $iterms $group_net
+        lappend ::tree_roots [$group_net getName]
+        dict set ::root_domain [$group_net getName] $domain
+      }
+    }
+    utl::info FLW 972 [format "Tap %d %s at %.1f um: %d registers in %d groups." $tap $domain \
+      [expr {double($x) / $dbu}] $registers [llength $keys]]
+  }
+}
+
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+foreach name [dict values $::tap_nets] {
+  assign_ndr -ndr clock_trunk -net $name
+}
+
+# the tree builder works below the group buffers and unit gates only, so the trunk and taps stay
+# as planned
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $::tree_roots]]
+utl::info FLW 973 "Tree roots: [llength $::tree_roots] nets."
 
 # scan port buffers
 # the chains are stitched after the flow has buffered the ports, so a scan port could meet a
 # flop with no buffer between (sign-off's electrical check found scan_in[3], scan_in[7] and
 # scan_out[1] so in the first routed database of run f02). Each scan port that is not already
 # alone on a buffer gets one beside its pin.
-set block [ord::get_db_block]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -91,9 +339,13 @@ global_connect
 utl::info FLW 965 "Added $port_buffers scan port buffers."
 detailed_placement
 
-# the moved divider gates left long wires on test_mode and the divider enables (sign-off found
-# 0.417 ns of slew on the gates' SE pins in run f03, limit 0.32 ns), so the design's slew,
-# capacitance and fan-out are repaired again here, ahead of the tree
+# the trunk, divider gate copies and group buffers are held where they were put, and the enables
+# and test_mode that now reach the copies along the strip are buffered ahead of the tree
+foreach inst [$block getInsts] {
+  if {[regexp {^clocks/(trunk_|group_|gate_feed_|obs_gate/|cfg_gate/)} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

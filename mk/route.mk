@@ -9,8 +9,10 @@ GLOBALROUTE_HASH := $(call hash,flow/route_report.tcl,$(CTS_HASH) $(call route_s
 # detailed routing runs on a fixed twelve threads, with nothing else running beside it
 ROUTE_CORES      := 12
 ROUTE_HASH       := $(call hash,/dev/null,$(GLOBALROUTE_HASH) $(ROUTE_CORES))
-FINAL_HASH       := $(call hash,flow/upper_layer_rc.tcl flow/final_image.py,$(ROUTE_HASH))
+FINAL_HASH       := $(call hash,flow/upper_layer_rc.tcl flow/final_image.py flow/routed_image.tcl \
+                      flow/routed_image.py,$(ROUTE_HASH))
 SIGNOFF_OUT      ?= build/signoff/full
+PYTHON_EXE       ?= python3
 
 .PHONY: cts globalroute route final signoff-full
 
@@ -37,17 +39,22 @@ final: route
 	$(call stage,final,$(FINAL_HASH),$(RESULTS_DIR)/6_final.gds,\
 	  $(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	  klayout -zz -rd gds_path=$(RESULTS_DIR)/6_final.gds -rd png_path=$(REPORTS_DIR)/routed.png \
-	    -rd width=1400 -rd height=380 -r flow/final_image.py)
+	    -rd width=1400 -rd height=380 -r flow/final_image.py && \
+	  ROUTED_ODB=$(RESULTS_DIR)/6_final.odb IMAGE_DIR=$(REPORTS_DIR)/routed_image \
+	    openroad -exit -no_init -threads 2 flow/routed_image.tcl && \
+	  $(PYTHON_EXE) flow/routed_image.py --data $(REPORTS_DIR)/routed_image \
+	    --routed $(REPORTS_DIR)/routed_units.png --clock $(REPORTS_DIR)/clock_tree.png)
 
 signoff-full: final
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT)
 
 # every result from the committed files: the flow to GDS, the sign-off run in both modes at every
-# corner, and the project's own checks on the routed block; outside CI. Both parts always run,
-# and the target fails if either does.
+# corner, the project's own checks on the routed block and the hand-off views; outside CI. Every
+# part always runs, and the target fails if any does.
 .PHONY: signoff
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -k --no-print-directory checks-routed || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status

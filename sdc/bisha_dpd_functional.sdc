@@ -5,9 +5,10 @@ set_clock_uncertainty -hold 10 [get_clocks clk_dpd]
 
 # clk_obs and clk_cfg
 # each divider gate passes one clk_dpd pulse in two or in four, so the divided clocks are high
-# for half a clk_dpd period and are described by edges
-set obs_gate_output [get_pins clocks/obs_gate/gate_cell/GCLK]
-set cfg_gate_output [get_pins clocks/cfg_gate/gate_cell/GCLK]
+# for half a clk_dpd period and are described by edges. The layout gives each divider gate a copy
+# at every tap of the clock trunk (gate_cell_1 and on), all under the one clock.
+set obs_gate_output [get_pins clocks/obs_gate/gate_cell*/GCLK]
+set cfg_gate_output [get_pins clocks/cfg_gate/gate_cell*/GCLK]
 create_generated_clock -name clk_obs -source [get_ports clk_dpd] -master_clock clk_dpd -edges {1 2 5} $obs_gate_output
 create_generated_clock -name clk_cfg -source [get_ports clk_dpd] -master_clock clk_dpd -edges {1 2 9} $cfg_gate_output
 set_clock_uncertainty -setup 50 [get_clocks clk_obs]
@@ -47,8 +48,9 @@ set configuration [get_cells {packets/registers/tap_delay* packets/registers/byp
   packets/registers/mu_shift* packets/registers/loop_gain* packets/registers/comp_brk*
   packets/registers/comp_slope* packets/registers/comp_base*}]
 
-# the actuator's transfer copy loads at the apply edge, eight clk_dpd cycles after the values last
-# changed (assertion in the held_check blocks of actuator_shadow)
+# the actuator's transfer copy of bypass and tap delays loads at the apply edge, eight clk_dpd
+# cycles after the values last changed (assertion in the held_check blocks of actuator_shadow).
+# The compander's refresh path into the staging copy has no exception.
 set actuator_held [get_cells dpd_path/shadow/held_*]
 set_multicycle_path -setup 8 -end -from $configuration -to $actuator_held
 # its hold check stays at the launch edge
