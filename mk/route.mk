@@ -8,7 +8,7 @@ CTS_HASH         := $(call hash,flow/cts_prepare.tcl flow/cts.tcl flow/hold.tcl 
 GLOBALROUTE_HASH := $(call hash,flow/route_report.tcl,$(CTS_HASH) $(call route_settings,routing))
 # detailed routing runs on a fixed twelve threads, with nothing else running beside it
 ROUTE_CORES      := 12
-ROUTE_HASH       := $(call hash,/dev/null,$(GLOBALROUTE_HASH) $(ROUTE_CORES))
+ROUTE_HASH       := $(call hash,flow/route_eco.tcl,$(GLOBALROUTE_HASH) $(ROUTE_CORES))
 FINAL_HASH       := $(call hash,flow/upper_layer_rc.tcl flow/final_image.py flow/routed_image.tcl \
                       flow/routed_image.py,$(ROUTE_HASH))
 SIGNOFF_OUT      ?= build/signoff/full

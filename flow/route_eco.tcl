@@ -1,0 +1,307 @@
+# Hold is repaired after the first detailed route, in the routing process, so that the second
+# detailed_route reroutes only the changed nets; a fresh process rerouted every net (run f03).
+# With both corners in one session the divided clocks get the slow corner's latency up to their
+# gates at the fast corner too, so each corner is timed and repaired in a session of its own,
+# started from here on a copy of the routed database, and its edits are replayed here.
+set eco_script [file normalize [info script]]
+
+# one-corner session
+if {[info exists ::env(ROUTE_ECO_CORNER)]} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design 5_2_route_eco.odb 5_1_grt.sdc
+  set corner $::env(ROUTE_ECO_CORNER)
+  set block [ord::get_db_block]
+
+  # changed nets get placement estimates in the repair; the extraction reaches the timer only
+  # through a SPEF
+  estimate_parasitics -placement
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/route_eco_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+
+  set ::clock_tree_built 1
+  source $::env(FLOW_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
+
+  # the clock mux's gating check on test_mode is left out of the figures
+  proc figures {corner label} {
+    set worst {}
+    set total 0.0
+    set count 0
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 \
+                    -sort_by_slack] {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      if {[string match clocks/root_mux/* $endpoint]} {
+        continue
+      }
+      set slack [get_property $path slack]
+      set total [expr {$total + $slack}]
+      incr count
+      if {[llength $worst] < 3} {
+        lappend worst [format "%s %.1f" $endpoint $slack]
+      }
+    }
+    set hold NA
+    foreach path [find_timing_paths -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
+      if {![string match clocks/root_mux/* [get_full_name [get_property $path endpoint]]]} {
+        set hold [get_property $path slack]
+        break
+      }
+    }
+    puts [format "route eco %s %s: hold %s ps, %d endpoints below 0 by %.1f ps in all, setup %.1f ps" $corner \
+      $label [format %.1f $hold] $count $total [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    foreach line $worst {
+      puts "route eco $corner $label: $line"
+    }
+  }
+
+  if {!$::env(ROUTE_ECO_REPAIR)} {
+    figures $corner "after the ECO route"
+    if {[sta::worst_slack_cmd max] < 0} {
+      utl::warn FLW 984 "Setup misses at the $corner corner after the ECO route."
+    }
+    exit
+  }
+  figures $corner "before"
+
+  # the mux's gating check on test_mode cannot be met by delay, as in flow/hold.tcl
+  foreach inst [$block getInsts] {
+    if {![string match clocks/root_mux/* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      while {[$iterm isInputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+  }
+
+  # netlist before the repair
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $pins]
+  }
+  set nets_before [dict create]
+  foreach net [$block getNets] {
+    dict set nets_before [$net getName] 1
+  }
+
+  repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -setup_margin 0 -repair_tns 100 -verbose
+  figures $corner "after the repair, placement estimate on changed nets"
+
+  # setup, which hold buffers must not break
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+    figures $corner "after the setup repair"
+  }
+
+  # only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]
+        || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # edits for the routing process
+  set edits {}
+  set touched [dict create]
+  foreach net [$block getNets] {
+    if {![dict exists $nets_before [$net getName]]} {
+      lappend edits [list net [$net getName]]
+    }
+  }
+  set changed_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set place [list {*}[$inst getLocation] [$inst getOrient]]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    set old_pins {}
+    if {![dict exists $before $name]} {
+      lappend edits [list inst $name $master {*}$place]
+      incr changed_cells
+    } else {
+      set old [dict get $before $name]
+      set old_pins [lindex $old 4]
+      if {[lrange $old 0 3] ne [list $master {*}$place]} {
+        lappend edits [list master $name $master] [list place $name {*}$place]
+        incr changed_cells
+      } elseif {$old_pins eq $pins} {
+        continue
+      }
+    }
+    # a changed cell's nets are all rerouted, a rewired one's only where the net changed
+    set moved [expr {$old_pins eq "" || [lrange [dict get $before $name] 0 3] ne [list $master {*}$place]}]
+    foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $pins]]] {
+      set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+      set new_net [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
+      if {$old_net ne $new_net} {
+        lappend edits [list connect $name $pin $new_net]
+      }
+      if {$old_net ne $new_net || $moved} {
+        foreach net_name [list $old_net $new_net] {
+          if {$net_name ne ""} {
+            dict set touched $net_name 1
+          }
+        }
+      }
+    }
+  }
+  dict for {name entry} $before {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend edits [list remove $name]
+      foreach net_name [dict values [lindex $entry 4]] {
+        dict set touched $net_name 1
+      }
+    }
+  }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![$net isSpecial]} {
+      lappend edits [list touch $name]
+    }
+  }
+  set file [open $::env(OBJECTS_DIR)/route_eco_$corner.txt w]
+  puts $file [join $edits "\n"]
+  close $file
+  utl::info FLW 980 "Route ECO at the $corner corner: $changed_cells cells added or changed, [dict size $touched] nets touched."
+  exit
+}
+
+# routing process
+proc eco_session {script corner repair} {
+  set log $::env(LOG_DIR)/5_2_route_eco_$corner[expr {$repair ? "" : "_after"}].log
+  exec env ROUTE_ECO_CORNER=$corner ROUTE_ECO_REPAIR=$repair CORNERS=$corner \
+    $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) -no_splash $script >& $log
+  set handle [open $log]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "route eco *" $line] || [regexp {FLW-098[04]} $line]} {
+      puts $line
+    }
+  }
+  close $handle
+}
+
+set block [ord::get_db_block]
+# routing the new nets takes a little of the margin back
+set ::env(ROUTE_ECO_HOLD_MARGIN) 5
+set rerouted [dict create]
+global_route -start_incremental
+
+# The second session sees the first one's nets without wires or parasitics. The slow corner
+# goes first: it changes a few nets, and the fast one then adds hold buffers on any of them.
+foreach corner {slow fast} {
+  write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
+  eco_session $eco_script $corner 1
+
+  set handle [open $::env(OBJECTS_DIR)/route_eco_$corner.txt]
+  set edits [split [string trim [read $handle]] "\n"]
+  close $handle
+  set added 0
+  foreach edit $edits {
+    set arguments [lrange $edit 1 end]
+    switch [lindex $edit 0] {
+      net {
+        odb::dbNet_create $block {*}$arguments
+      }
+      inst {
+        lassign $arguments name master x y orient
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr added
+      }
+      master {
+        lassign $arguments name master
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+      }
+      place {
+        lassign $arguments name x y orient
+        set inst [$block findInst $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+      }
+      connect {
+        lassign $arguments name pin net_name
+        set iterm [[$block findInst $name] findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        if {$net_name ne ""} {
+          $iterm connect [$block findNet $net_name]
+        }
+      }
+      remove {
+        odb::dbInst_destroy [$block findInst {*}$arguments]
+      }
+      touch {
+        dict set rerouted {*}$arguments 1
+      }
+      default {
+        utl::error FLW 981 "Unknown route ECO edit: $edit"
+      }
+    }
+  }
+  utl::info FLW 982 "Replayed [llength $edits] edits of the $corner session, $added cells added."
+
+  # rewired nets lose their wires
+  foreach name [dict keys $rerouted] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+file delete $::env(RESULTS_DIR)/5_2_route_eco.odb
+global_connect
+check_placement -verbose
+
+# the routed wires fill some tiles past the global router's model (GRT-0116 on run f03), and the
+# detailed router, which sees the real tracks, decides
+global_route -end_incremental -allow_congestion
+if {[dict size $rerouted] > 0} {
+  set start [clock seconds]
+  detailed_route {*}$::all_args
+  utl::info FLW 983 [format "Route ECO: %d nets rerouted in %.1f minutes, %d violations left." \
+    [dict size $rerouted] [expr {([clock seconds] - $start) / 60.0}] [detailed_route_num_drvs]]
+}
+
+write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
+foreach corner {fast slow} {
+  eco_session $eco_script $corner 0
+}
+file delete $::env(RESULTS_DIR)/5_2_route_eco.odb
