@@ -42,12 +42,16 @@ puts "corner $corner, parasitics $parasitics, late arrivals of the rising edge i
 # timing is updated first, because openroad crashes on an arrival read before it
 sta::find_timing
 set arrivals [dict create clk_dpd {} clk_obs {} clk_cfg {}]
+set places [dict create clk_dpd {} clk_obs {} clk_cfg {}]
 foreach pin [all_registers -clock_pins] {
-  if {![regexp {^(SDF|DFF)} [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName]]} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
     continue
   }
+  lassign [$iterm getAvgXY] found x y
   foreach clock [get_property $pin clocks] {
     dict lappend arrivals [get_name $clock] [get_property $pin arrival_max_rise]
+    dict lappend places [get_name $clock] [list $x $y [get_property $pin arrival_max_rise]]
   }
 }
 
@@ -84,6 +88,58 @@ if {[dict size $means] == 3} {
   } else {
     puts "FAIL $text"
     incr failures
+  }
+}
+
+# register-file clock pins
+# each should arrive 20 to 40 ps ahead of the flops of its clock within 30 um
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {rclk wclk}} {
+      continue
+    }
+    set pin ""
+    if {[$iterm getNet] ne "NULL"} {
+      foreach candidate [get_pins -of_objects [get_nets [[$iterm getNet] getName]]] {
+        if {[sta::sta_to_db_pin $candidate] eq $iterm} {
+          set pin $candidate
+        }
+      }
+    }
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    if {$pin eq "" || [llength [get_property $pin clocks]] == 0} {
+      puts "FAIL $name has no clock"
+      incr failures
+      continue
+    }
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    set arrival [get_property $pin arrival_max_rise]
+    lassign [$iterm getAvgXY] found px py
+    set nearby {}
+    foreach place [dict get $places $clock] {
+      lassign $place fx fy farrival
+      if {abs($fx - $px) + abs($fy - $py) < 30 * $dbu} {
+        lappend nearby $farrival
+      }
+    }
+    if {[llength $nearby] == 0} {
+      puts "FAIL $name: no $clock flop within 30 um"
+      incr failures
+      continue
+    }
+    set lead [expr {[tcl::mathop::+ {*}$nearby] / [llength $nearby] - $arrival}]
+    set text [format "%s (%s) arrives %.1f, %.1f ahead of %d flops within 30 um (limit 20 to 40)" \
+      $name $clock $arrival $lead [llength $nearby]]
+    if {$lead >= 20.0 && $lead <= 40.0} {
+      puts "PASS $text"
+    } else {
+      puts "FAIL $text"
+      incr failures
+    }
   }
 }
 
