@@ -1,3 +1,14 @@
+# setup repair on global-route parasitics
+# the repair after the tree works on placement estimates, and clk_dpd read 40 to 60 ps short
+# once routed globally in runs f06 and t3 (index unit stage 5, long wires), so setup alone is
+# repaired again here; hold stays with the one-corner sessions before routing
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # slack per clock after global routing
 # setup at the slow corner, hold at both, from global-route parasitics
 proc worst_slack {clock corner side} {
