@@ -35,7 +35,7 @@ SYNTH_HASH       := $(call hash,$(RTL_FILES) flow/synth_canonicalize.tcl,$(COMMO
 FLOORPLAN_HASH   := $(call hash,$(wildcard sdc/*.sdc) flow/floorplan.tcl flow/scan_swap.tcl flow/zones.tcl \
                       flow/macro_place.tcl flow/pdn.tcl flow/check_supply.tcl flow/parasitics.tcl,\
                       $(SYNTH_HASH) $(call settings,floorplan) $(DONT_USE_CELLS))
-GLOBALPLACE_HASH := $(call hash,flow/pins.tcl flow/post_global_place.tcl flow/scan_stitch.tcl,\
+GLOBALPLACE_HASH := $(call hash,flow/pins.tcl flow/place_regions.tcl flow/post_global_place.tcl flow/scan_stitch.tcl,\
                       $(FLOORPLAN_HASH) $(call settings,placement))
 PLACE_HASH       := $(call hash,flow/place_repair.tcl,$(GLOBALPLACE_HASH))
 REPORT_HASH      := $(call hash,flow/report_placed.tcl flow/layout_image.py,$(PLACE_HASH))

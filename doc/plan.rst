@@ -291,6 +291,19 @@ synchronous paths.
 The counter registers also drive ``obs_phase`` and ``cfg_phase``, which give the
 feedback and packet neighbours the phase of the divided clocks.
 
+After each release of ``rst_n`` the divided clocks start on fixed ``clk_dpd``
+edges, numbered as in the interface specification (section *Reset and clock
+start-up*): ``clk_obs`` first rises at edge 5 and then at every second edge,
+``clk_cfg`` first rises at edge 7 and then at every fourth edge, so each
+``clk_cfg`` edge is also a ``clk_obs`` edge. The generated clocks match this.
+``-edges {1 2 5}`` puts each ``clk_obs`` rise on a ``clk_dpd`` rise and its fall
+on the next ``clk_dpd`` fall, two ``clk_dpd`` periods apart, and ``-edges {1 2 9}``
+does the same for ``clk_cfg`` four periods apart. Edge 1 of each definition is the
+start-up edge 5 or 7. The analysis takes every ``clk_dpd`` rise as a possible launch
+into a divided clock, so it holds for either phase, and the neighbours take the
+phase from ``obs_phase`` and ``cfg_phase``. The four-state simulation of the routed
+netlist checks the start-up edges (``make checks-routed``).
+
 The layout builds the trees from a plan (scripts ``cts_prepare.tcl`` and
 ``cts.tcl`` of the flow), in the steps below. Every register then sees a buffer or
 gate of the trunk, one cell of its group and a tree of the tree builder, whichever
@@ -472,10 +485,16 @@ the west edge), and the widths below are for the r04 core.
      - packet unit and register file in a region over the whole zone, ``pkt_*``
        pins on the east edge
 
-The index unit and the actuator shadows belong under the ``in_*`` pins. They are
-placed without a region. The compander reaches the actuator over the 50-wire
-refresh path (section *Configuration shadows*), which replaced 336 wires from the
-register file that pulled the shadows and the index unit towards the packet zone.
+The index unit and the actuator shadows belong under the ``in_*`` pins. The
+compander reaches the actuator over the 50-wire refresh path (section
+*Configuration shadows*), which replaced 336 wires from the register file that
+pulled the shadows and the index unit towards the packet zone. Without a region
+the placer still spread the index unit from 82 to 206 um, because the tap columns
+fill the west half, and its stage 5 paths then crossed up to 124 um. An exclusive
+fence holds the index unit alone under the ``in_*`` pins, from the west edge of the
+actuator zone, sized for 60% of its cell area over the full core height (12.9 um
+wide for 495 um2 at ``TAPS`` = 2). The staging and active copies of the compander
+follow it without a fence, and the refresh register stays by the register file.
 
 The macro pins are on one side edge of each macro. In a tap column the even
 bank is mirrored and the odd bank is not, and their pins face each other across a

@@ -408,10 +408,16 @@ checks have not yet run on a two-tap placement.
      - 1079.7
      - 13.3
 
-The four multicycle paths (setup 8 and hold 7 into the actuator shadow, setup 4
-and hold 3 into the adaptation shadows) each have a reason, and the assertions
-that they name (the ``held_check`` blocks of ``actuator_shadow`` and
-``source_held`` in ``adapt_shadow``) are present in the RTL.
+The four multicycle paths (setup 8 and hold 7 into the actuator's transfer copy
+of bypass and tap delays, setup 4 and hold 3 into the adaptation shadows) each
+have a reason, and the assertions that they name (the ``held_check`` blocks of
+``actuator_shadow`` and ``source_held`` in ``adapt_shadow``) are present in the
+RTL. Since commit ``8c74d5e`` the compander reaches the actuator over the refresh
+path, which is timed in one ``clk_dpd`` period with no exception. No false path
+joins two functional clocks. The constraints' false paths end at the scan outputs
+in functional mode and at the functional outputs in shift mode, one removes the
+hold check from the asynchronous ``rst_n`` port, and the flow's clock groups
+separate ``scan_clk`` from the functional clocks at the root mux.
 
 Seen to fail
 ~~~~~~~~~~~~

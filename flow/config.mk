@@ -47,6 +47,7 @@ export MAX_ROUTING_LAYER   = M7
 
 # placement
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export PLACE_DENSITY         = 0.62
