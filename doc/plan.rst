@@ -323,8 +323,10 @@ clock it is on.
      - A ``BUFx16f`` beside the unit drives a second one at a quarter of the strip,
        which drives a third at the middle. That one drives two branch buffers at
        one and three quarters, which make an H, and each branch net reaches two
-       quarters of the strip. The trunk nets run on M5 and above at double width
-       and spacing.
+       quarters of the strip. The trunk nets run on M5 and above, as every
+       clock net, at the default width and spacing, because a rule of double
+       width and spacing left Rect Only faults at the M4 and M5 vias that the
+       router did not clear (try t4).
    * - quarters
      - The registers of each clock are taken by quarter of the strip, and each
        unit gate's registers by quarter too. Groups over 400 registers are cut

@@ -113,10 +113,11 @@ foreach {domain net} [list clk_dpd $root_net clk_obs $obs_net clk_cfg $cfg_net] 
 }
 
 # trunk
-# an H from the middle of the strip, fed from the clock unit, on the upper layers at double width
-# and spacing. Its two branch nets each reach two quarters of the strip, whose cells hang on them,
-# so every quarter sits the same four buffers from the root.
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# an H from the middle of the strip, fed from the clock unit, on M5 and above like every clock
+# net. Its two branch nets each reach two quarters of the strip, whose cells hang on them, so
+# every quarter sits the same four buffers from the root. The trunk has no wider rule: double
+# width and spacing left Rect Only faults at the M4 and M5 vias that the router did not clear
+# in 20 iterations (try t4).
 set trunk_master BUFx16f_ASAP7_75t_L
 set tap_x {}
 for {set tap 0} {$tap < $taps} {incr tap} {
@@ -288,12 +289,6 @@ for {set tap 0} {$tap < $taps} {incr tap} {
   }
 }
 
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
-foreach name [dict values $::tap_nets] {
-  assign_ndr -ndr clock_trunk -net $name
-}
 
 # the tree builder works below the group buffers and unit gates only, so the trunk and taps stay
 # as planned

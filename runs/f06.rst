@@ -118,3 +118,17 @@ With the index unit held under the ``in_*`` pins, the staging and active copies 
 on their own, and only the refresh register and its multiplexer stayed by the register file, as
 planned. A first try that fenced the shadow too (inclusive region) failed detailed placement with
 64 cells outside it, among them the refresh registers, which belong by the register file.
+
+Trunk wire rule
+---------------
+
+t4 was routed with the trunk and the divider-copy nets at double width and spacing. The first
+detailed route stopped improving at 21 to 39 violations from iteration 12 on, all but two of them
+Rect Only faults on ``clocks_trunk_east``, ``clocks_trunk_west`` and ``clocks_obs_copy_3`` at M4
+and M5 vias, for example::
+
+   violation type: Rect Only
+        srcs: net:clocks_trunk_east
+        bbox = (157.6320, 23.9520) - (157.6560, 23.9790) on Layer M5
+
+t4 was stopped there, and the trunk keeps the default rule, on M5 and above like every clock net.
