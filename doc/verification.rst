@@ -439,6 +439,14 @@ Each script was run once on a bad input, kept in ``build/checks``.
    * - ``four_state_netlist``
      - placed netlist with the D pin of the ``out_valid`` register unknown
      - FAIL, ``out_valid`` unknown after reset
+   * - ``four_state_netlist``
+     - netlist of the tree of placement p02 with the ``test_mode`` pin of one
+       ``clk_cfg`` divider gate copy (``gate_cell_3``) tied high
+     - FAIL, ``clk_cfg copies differ`` from the first ``clk_dpd`` edge on
+   * - ``clock_report.tcl``
+     - routed database of run f05, whose register-file clock pins were not
+       placed ahead of their flops
+     - FAIL on all 12 pins, leads of -12.2 to +17.8 ps at SS
    * - ``clock_report.tcl``
      - placed database
      - FAIL, ``no clock tree``
