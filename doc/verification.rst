@@ -478,10 +478,10 @@ Each script was run once on a bad input, kept in ``build/checks``.
 Results on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make -k checks-routed`` on the routed database of run f05 (commit ``0e53585``), with the
-parasitics that the flow extracted; the full lines are in ``runs/f05.rst``, and those of f02 to
-f04 in their records. The cross-ratio table of f05 is ``runs/f05_cross_ratio.rst``, written by
-``scripts/cross_ratio_table.tcl``.
+``make -k checks-routed`` inside ``make signoff`` of run f07 (a clean clone of commit
+``5f6c748``), with the parasitics that the flow extracted; the full lines are in
+``runs/f07.rst``, and those of f02 to f05 in their records. The cross-ratio table of f07 is
+``runs/f07_cross_ratio.rst``, written by ``scripts/cross_ratio_table.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -489,23 +489,26 @@ f04 in their records. The cross-ratio table of f05 is ``runs/f05_cross_ratio.rst
    * - check
      - result
    * - scan shift
-     - PASS. Eight chains, 6,609 flops, 128 bits through each
+     - PASS. Eight chains, 6,662 flops, 128 bits through each
    * - four-state
-     - PASS. ``clk_obs`` first rises at ``clk_dpd`` edge 5 and ``clk_cfg`` at edge 7
+     - PASS. ``clk_obs`` first rises at ``clk_dpd`` edge 5 and ``clk_cfg`` at edge 7, and every
+       divider gate copy follows the first
    * - clock report, SS
-     - FAIL. Insertion 378.9 / 494.0 / 380.1 ps (limits 350 / 420 / 420), skew 63.0 / 86.8 /
-       11.3 ps (limit 80), mean arrivals 63.1 ps apart (limit 30)
+     - FAIL. Insertion 395.0 / 425.7 / 410.7 ps (limits 350 / 420 / 420), skew 39.5 / 77.7 /
+       67.7 ps (limit 80), mean arrivals 20.8 ps apart (limit 30); 5 of 12 register-file clock
+       pins 20 to 40 ps ahead of their flops
    * - clock report, FF
-     - FAIL. Insertion and skew within their limits, mean arrivals 31.4 ps apart
+     - FAIL. Insertion 248.8 / 265.2 / 254.1 ps and skew within their limits, mean arrivals
+       10.6 ps apart; 11 of 12 register-file clock pins outside their 20 to 40 ps lead (the lead
+       shrinks with the faster cells)
    * - SLVT share
-     - PASS. 149 of 59,010 standard cells (0.25%)
+     - PASS. 211 of 62,135 standard cells (0.34%)
    * - starting utilization, aspect ratio
-     - PASS. 54.17%, 3.984 : 1
+     - PASS. 54.38% with the taps, 3.984 : 1
    * - signal wire per layer
-     - M2 32.6%, M3 32.1%, M4 26.7%, M5 2.9%, M6 5.6%, M7 0.1% of 258,900 um
+     - M2 32.1%, M3 32.9%, M4 25.9% of the signal wire (from ``floorplan_figures.tcl``)
    * - cross-ratio table
-     - FAIL. Every setup slack positive (least +7.8 ps, ``clk_dpd`` to ``clk_dpd`` at SS); hold
-       -1.1 ps from ``clk_dpd`` to ``clk_dpd`` and -3.6 ps from ``clk_obs`` to ``clk_obs`` at FF;
-       every pair has paths
+     - PASS. All 36 figures positive: least setup +6.5 ps (``clk_dpd`` to ``clk_dpd`` at SS),
+       least hold +5.2 ps (``clk_dpd`` to ``clk_dpd`` at FF); every pair has paths
 
 ``make signoff`` runs these after ``signoff run`` on a build from the committed files.

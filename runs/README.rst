@@ -182,6 +182,54 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 7,985
      - 54.2% / 55.3%
      - 57,883 / 59,010
+   * - p01
+     - 2
+     - detailed placement (commit ``8c74d5e``, fixed outline)
+     - +14.3 / 0
+     - +41.1 / 0
+     - +561.0 / 0
+     - -13.2
+     -
+     -
+     - 7,690
+     - 54.2% / 53.1%
+     - 58,165 / 57,872
+   * - t4
+     - 2
+     - global route, from p01 with try t3's tree, setup repaired at global route
+     - -15.1 / -
+     - +7.0 / -
+     - +394.3 / -
+     -
+     - 0
+     -
+     -
+     -
+     -
+   * - p02
+     - 2
+     - global route, p01 with the index fence, setup repaired at global route
+     - -1.7 / -
+     - +10.4 / -
+     - +392.5 / -
+     -
+     - 0
+     -
+     -
+     -
+     -
+   * - f07
+     - 2
+     - GDS, ``make signoff`` on a clean clone of ``5f6c748``, the release run
+     - +6.5 / 0
+     - +148.4 / 0
+     - +533.4 / 0
+     - +5.2
+     - 0
+     - 0 (router); DRC check passes
+     - 8,247
+     - 54.2% / 56.9%
+     - 58,159 / 62,135
 
 Records: ``r01.rst`` (the first count, constant rows in the compressor trees), ``r02.rst`` (the
 first placement, the ``test_mode`` budget), ``r03.rst`` (the index unit at the wrong end),
@@ -190,10 +238,13 @@ two-tap placed result, with its layout picture ``r06_placed.png``), ``f01.rst`` 
 tree and global route), ``f02.rst`` (r07's placement, five tries of the clock-tree script, the
 first GDS and sign-off), ``f03.rst`` (r08's placement with the denser grid, sign-off, the four
 tries of a post-route hold ECO), ``f04.rst`` (the third GDS and sign-off, with its picture
-``f04_routed.png`` and cross-ratio table), ``f05.rst`` (the fourth GDS and sign-off, the current
-result, with ``f05_routed.png`` and ``f05_cross_ratio.rst``). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
+``f04_routed.png`` and cross-ratio table), ``f05.rst`` (the fourth GDS and sign-off, with
+``f05_routed.png`` and ``f05_cross_ratio.rst``), ``f06.rst`` (the refresh path at placement, the
+tries of the planned clock tree c01 to t4, the index fence p02, the trunk wire rule), ``f07.rst``
+(the release run, the current result, with ``f07_routed.png``, ``f07_clock_tree.png`` and
+``f07_cross_ratio.rst``). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
 
 The DRC check of ``signoff run`` runs the kit's deck on a sample of the die's windows (37 of 182
-in runs f02 to f05) and leaves out rules that stock blocks also break (16,564 markers in 17
-rules in f02, 35,664 in 16 rules in f05, read from its notes);
+in runs f02 to f07) and leaves out rules that stock blocks also break (16,564 markers in 17
+rules in f02, 35,664 in 16 rules in f05, 35,157 in 16 rules in f07, read from its notes);
 "DRC check passes" above means that check's verdict, not a clean run of the deck on the whole die.
