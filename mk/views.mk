@@ -4,6 +4,8 @@ VIEWS_LOGS    := $(VIEWS_DIR)/logs
 VIEWS_ODB     := $(VIEWS_RESULTS)/6_final.odb
 VIEWS_CORNERS := SS FF
 VIEWS_MODES   := func shift
+# the constraints are read back against sign-off's slacks on the same database
+VIEWS_SIGNOFF ?= $(PROJECT_ROOT)/$(SIGNOFF_OUT)/report.json
 
 # two sessions run side by side on one thread each
 VIEWS_OPENROAD := env FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads 1
@@ -64,10 +66,14 @@ $(VIEWS_DIR)/bisha_dpd_%.lib: FORCE
 	$(call views_run,timing_model_$*,env CORNER=$* ODB=$(VIEWS_ODB) SPEF=$(VIEWS_RESULTS)/6_final.spef LIBERTY=$@ \
 	  EARLY_LIBERTY=$(VIEWS_DIR)/bisha_dpd_$*_early.lib $(VIEWS_OPENROAD) scripts/views/write_timing.tcl)
 
+# the clock gates that the mode holds open are found in a session without the tree, ahead of the copy
 $(VIEWS_DIR)/bisha_dpd_%.sdc: FORCE
+	@mkdir -p $(VIEWS_DIR)/checks
+	$(call views_run,held_gates_$*,env MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	  ODB=$(VIEWS_ODB) HELD=$(VIEWS_DIR)/checks/held_gates_$*.txt $(VIEWS_OPENROAD) scripts/views/held_gates.tcl)
 	$(call views_run,sdc_$*,env MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
 	  ODB=$(VIEWS_ODB) SPEF=$(VIEWS_RESULTS)/6_final.spef SDC=$@ SLACK=$(basename $@).slack \
-	  $(VIEWS_OPENROAD) scripts/views/write_sdc.tcl)
+	  HELD=$(VIEWS_DIR)/checks/held_gates_$*.txt $(VIEWS_OPENROAD) scripts/views/write_sdc.tcl)
 
 $(VIEWS_DIR)/checks/cross_ratio_%.txt: FORCE
 	@mkdir -p $(dir $@)
@@ -114,6 +120,8 @@ views-check-ports: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/checks/flat_$(
 	  tclsh scripts/views/compare_ports.tcl)
 
 views-check-sdc-%: FORCE
-	$(call views_run,read_sdc_$*,env CORNER=$(lastword $(subst -, ,$*)) NETLIST=$(VIEWS_DIR)/bisha_dpd.v \
-	  SPEF=$(VIEWS_DIR)/bisha_dpd_$(lastword $(subst -, ,$*)).spef SDC=$(VIEWS_DIR)/bisha_dpd_$(subst -,_,$*).sdc \
-	  SLACK=$(VIEWS_DIR)/bisha_dpd_$(subst -,_,$*).slack $(VIEWS_STA) scripts/views/read_sdc_back.tcl)
+	$(call views_run,read_sdc_$*,env MODE=$(firstword $(subst -, ,$*)) CORNER=$(lastword $(subst -, ,$*)) \
+	  NETLIST=$(VIEWS_DIR)/bisha_dpd.v SPEF=$(VIEWS_DIR)/bisha_dpd_$(lastword $(subst -, ,$*)).spef \
+	  SDC=$(VIEWS_DIR)/bisha_dpd_$(subst -,_,$*).sdc SLACK=$(VIEWS_DIR)/bisha_dpd_$(subst -,_,$*).slack \
+	  SIGNOFF=$(VIEWS_SIGNOFF) ODB_HASH=$$(sha256sum < $(VIEWS_ODB) | cut -c1-64) \
+	  $(VIEWS_STA) scripts/views/read_sdc_back.tcl)
