@@ -14,7 +14,8 @@ export HOLD_SLACK_MARGIN      = 15
 export MIN_CLK_ROUTING_LAYER  = M5
 
 # routing
-# hold is mended on the routed wires in the detailed-route process, one corner a session
+# slew, capacitance and hold are mended on the routed wires in the detailed-route process, one
+# corner a session
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_report.tcl
 export POST_DETAIL_ROUTE_TCL   = $(FLOW_SCRIPTS)/route_eco.tcl

@@ -1,5 +1,6 @@
-# Hold is repaired after the first detailed route, in the routing process, so that the second
-# detailed_route reroutes only the changed nets; a fresh process rerouted every net (run f03).
+# Slew, capacitance and hold are repaired after the first detailed route, in the routing process,
+# so that the second detailed_route reroutes only the changed nets; a fresh process rerouted every
+# net (run f03).
 # With both corners in one session the divided clocks get the slow corner's latency up to their
 # gates at the fast corner too, so each corner is timed and repaired in a session of its own,
 # started from here on a copy of the routed database, and its edits are replayed here.
@@ -57,12 +58,17 @@ if {[info exists ::env(ROUTE_ECO_CORNER)]} {
     foreach line $worst {
       puts "route eco $corner $label: $line"
     }
+    puts [format "route eco %s %s: %d slew and %d capacitance violations" $corner $label \
+      [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   }
 
   if {!$::env(ROUTE_ECO_REPAIR)} {
     figures $corner "after the ECO route"
     if {[sta::worst_slack_cmd max] < 0} {
       utl::warn FLW 984 "Setup misses at the $corner corner after the ECO route."
+    }
+    if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+      utl::warn FLW 985 "Slew or capacitance limits missed at the $corner corner after the ECO route."
     }
     exit
   }
@@ -102,6 +108,14 @@ if {[info exists ::env(ROUTE_ECO_CORNER)]} {
   foreach net [$block getNets] {
     dict set nets_before [$net getName] 1
   }
+
+  # electrical repair
+  # every repair before this one works on estimates, and run f07 went over the slew limit on two
+  # nets once extracted (net5029 at SS, dpd_path/shadow/net4623 at FF), so the limits are met
+  # here on the extracted wires ahead of hold. The nets it changes keep placement estimates until
+  # they are routed, so they get the same 10% margin as the repair on global-route parasitics.
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  figures $corner "after the electrical repair"
 
   repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -setup_margin 0 -repair_tns 100 -verbose
   figures $corner "after the repair, placement estimate on changed nets"
@@ -208,7 +222,7 @@ proc eco_session {script corner repair} {
     $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) -no_splash $script >& $log
   set handle [open $log]
   foreach line [split [read $handle] "\n"] {
-    if {[string match "route eco *" $line] || [regexp {FLW-098[04]} $line]} {
+    if {[string match "route eco *" $line] || [regexp {FLW-098[045]} $line]} {
       puts $line
     }
   }

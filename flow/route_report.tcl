@@ -1,8 +1,15 @@
+# electrical repair on global-route parasitics
+# in run f07 the nets nearest the slew limit came out up to 8.4% slower once extracted than on
+# this estimate (net5029 at SS), so 10% of the slew and capacitance limits is kept in hand here
+# and the route ECO mends what routing takes beyond that
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+utl::info FLW 976 "Global route: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left after the electrical repair."
+
 # setup repair on global-route parasitics
 # the repair after the tree works on placement estimates, and clk_dpd read 40 to 60 ps short
 # once routed globally in runs f06 and t3 (index unit stage 5, long wires), so setup alone is
 # repaired again here; hold stays with the one-corner sessions before routing
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -verbose
 global_route -start_incremental
 detailed_placement
