@@ -305,9 +305,9 @@ phase from ``obs_phase`` and ``cfg_phase``. The four-state simulation of the rou
 netlist checks the start-up edges (``make checks-routed``).
 
 The layout builds the trees from a plan (scripts ``cts_prepare.tcl`` and
-``cts.tcl`` of the flow), in the steps below. Every register then sees a buffer or
-gate of the trunk, one cell of its group and a tree of the tree builder, whichever
-clock it is on.
+``cts.tcl`` of the flow), in the steps below. Every register then sees the three
+buffers of the trunk and a tree of the tree builder, and a divided register also the
+copy of its divider gate.
 
 .. list-table::
    :header-rows: 1
@@ -320,43 +320,65 @@ clock it is on.
        reset synchronizers and reset registers) are placed in one cluster beside
        the ``clk_dpd`` pin and held there.
    * - trunk
-     - A ``BUFx16f`` beside the unit drives a second one at a quarter of the strip,
-       which drives a third at the middle. That one drives two branch buffers at
-       one and three quarters, which make an H, and each branch net reaches two
-       quarters of the strip. The trunk nets run on M5 and above, as every
-       clock net, at the default width and spacing, because a rule of double
-       width and spacing left Rect Only faults at the M4 and M5 vias that the
-       router did not clear (try t4).
+     - A ``BUFx16f`` beside the unit drives four: one at a quarter of the strip for
+       the two west quarters, one at the middle for the two east quarters, and one
+       beside each of those for the divider copies of its half. The first two each
+       drive a ``BUFx16f`` at the middle of each of their quarters. A ``clk_dpd``
+       register is three buffers from the root, a divided register two buffers and
+       its divider copy, and no clock runs to the middle and back. The trunk nets run
+       on M5 and above, as every clock net, at the default width and spacing,
+       because a rule of double width and spacing left Rect Only faults at the M4
+       and M5 vias that the router did not clear (try t4).
    * - quarters
      - The registers of each clock are taken by quarter of the strip, and each
        unit gate's registers by quarter too. Groups over 400 registers are cut
        into rows of equal size.
    * - ``clk_dpd`` groups
-     - Each group hangs on its branch net through a ``BUFx12f`` at its middle, and
-       each unit gate (``ICGx2``, one copy per quarter) through a ``BUFx12f`` beside
-       it.
+     - Each group hangs on its quarter net through a ``BUFx12f`` at its middle, and
+       each unit gate (``ICGx2``, one copy per quarter) hangs on the quarter net
+       directly.
    * - divided groups
      - Each group of ``clk_obs`` or ``clk_cfg`` registers and each unit gate below
-       a divider gate gets its own copy of that divider gate (``ICGx4``) beside it,
-       fed from the branch net, and the group its ``BUFx12f``. All copies of a divider
-       gate share its enable and ``test_mode``, and one generated clock is defined
-       on all their outputs (``clocks/obs_gate/gate_cell*``).
+       a divider gate gets its own copy of that divider gate (``ICGx4``), fed from the
+       divided branch of its half, and the group its ``BUFx12f``. The copies of a half
+       stand together beside the branch buffer, which keeps the branch net short, and
+       each drives one wire to its group or unit gate. All copies of a divider gate
+       share its enable and ``test_mode``, and one generated clock is defined on all
+       their outputs (``clocks/obs_gate/gate_cell*``).
+   * - enables
+     - ``scan_en`` and ``test_mode`` are distributed along the strip from their west
+       pins by a buffer per quarter placed beside its loads, and the flow repairs
+       below each (``flow/test_distribution.tcl``).
    * - trees
-     - The tree builder works below the group buffers and unit gates only, one net
-       at a time.
+     - The tree builder works below the group buffers and unit gates only, one net at
+       a time.
    * - balance
-     - A group whose registers arrive more than 10 ps ahead of the latest group of
-       50 registers or more of its clock gets a smaller group cell (buffer or unit
-       gate), the size that brings its mean nearest to 5 ps ahead of that group.
+     - Groups are only slowed. A group buffer drives only the root buffer beside it,
+       so it can be made any buffer or delay cell (``BUFx12f`` to ``BUFx2``,
+       ``HB1xp67`` to ``HB4xp67``), and a unit gate gets such a cell ahead of its
+       clock pin. A group more than 65 ps ahead of the latest group of 50 registers or
+       more of its clock is brought towards 55 ps ahead, and no nearer than 10 ps,
+       which keeps the skew under 80 ps. Then the groups of a clock whose mean is more
+       than 27 ps ahead of the latest mean are brought towards 27 ps ahead of it, no
+       nearer than 21 ps, and the groups whose next cell ends earliest take it, up to
+       16 ps ahead, until the clock's mean is within 27 ps, so that the means stay
+       within 30 ps.
    * - macros
-     - Each register-file clock pin gets a buffer on the net of its own clock and
-       gate that brings it closest to 30 ps ahead of the registers of that clock
-       within 30 um.
+     - Each register-file clock pin gets a buffer on a net of its own clock and gate
+       (the quarter net ahead of a group, or a net of its tree), measured at SS and
+       FF, that brings its lead nearest to the middle of both windows of section
+       *Clock trees*. A pin on ``clk_obs`` or ``clk_cfg`` itself gets a divider copy
+       of its own beside it instead, clocked from a net of the ``clk_dpd`` trees.
+   * - electrical
+     - Slew, capacitance and fan-out are repaired once more after the tree, in a
+       session of its own ahead of hold repair (``flow/electrical.tcl``).
 
 Compared with a divided tree that starts at one gate at the root, the copies at the
-groups put the same cell count and nearly the same delay between the trunk and
-every register, so the divided means come within a few tens of ps of ``clk_dpd``'s
-without delay chains, and the enables run along the strip as data.
+groups keep the divided trees short and let the enables run along the strip as data.
+A register behind a divider copy and a unit gate still sees two clock gates that a
+``clk_dpd`` register in a group does not, about 50 ps at SS, and that difference sets
+the smallest ``clk_dpd`` insertion that keeps the means within 30 ps (section
+*Clock trees*).
 
 .. list-table::
    :header-rows: 1
@@ -671,8 +693,8 @@ logic.
 
 In a bank read stage the derated macro read (240 ps) takes the place of the
 clock-to-output of a flop. About 470 ps of derated logic and wire then remain for
-the collision mux, parity check and gain select, plus the 20 to 40 ps that the
-early macro clock gives back.
+the collision mux, parity check and gain select, plus the lead of 10 to 150 ps that
+the early macro clock gives back.
 
 The master read-modify-write in the LMS engine has one ``clk_obs`` period. After
 50 ps of uncertainty, 25 ps of clock derates, the 240 ps read and the 50 ps macro
@@ -817,13 +839,197 @@ Clock trees
      - within 30 ps of each other
    * - port registers of one clock
      - within 30 ps of its mean arrival
-   * - macro clock pins
-     - 20 to 40 ps earlier than the registers that drive the macro
+   * - register-file clock pin lead, SS and FF
+     - 10 to 150 ps
 
-With the early macro clock, a macro input needs 20 to 40 ps of path for hold
-(50 ps of hold and 10 ps of uncertainty, less the skew), against about 48 ps of
-clock-to-output at FF. The short register-to-macro input paths lose the same 20
-to 40 ps, and the read paths gain it.
+Insertion delay counts every sink of a clock, the register-file clock pins
+included, at SS with the 5% late derate. Skew and the mean arrival count the flops
+only. The lead of a register-file clock pin is the mean late arrival of the flops
+of its clock within 30 um of the pin less the late arrival of the pin, at the
+corner in question.
+
+An early pin gives time to its read paths and to the hold of its inputs, and takes
+it from the setup of its inputs and the hold of its reads. The table gives, for
+each pin of run f07, the least lead that keeps read setup and input hold 10 ps
+positive and the greatest lead that keeps input setup and read hold positive,
+taking the slack to move one for one with the pin's arrival. The least leads are at
+most 4.6 ps at SS and 9.2 ps at FF, but for the write clock of the LMS table at FF
+(22.0 ps), whose need is its inputs' hold as repaired at the lead they had, so that
+a smaller lead costs hold buffers there rather than a miss. No greatest lead falls
+below 175 ps. The requirement is therefore a lead of 10 to 150 ps at both corners,
+which every pin's paths allow with 25 ps to spare at the upper end. Within it a
+larger lead saves hold buffers on the macro inputs (50 ps of macro hold and 10 ps
+of uncertainty against about 48 ps of clock-to-output at FF), so the tree stage
+aims at the middle of the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - pin
+     - lead in f07, SS / FF (ps)
+     - SS need / limit (ps)
+     - FF need / limit (ps)
+   * - ``capture/capture_buffer/storage/rclk``
+     - 9.3 / -4.1
+     - -85.8 / 242.7
+     - -1.0 / 228.3
+   * - ``capture/capture_buffer/storage/wclk``
+     - -24.3 / -21.5
+     - -110.3 / 372.1
+     - -16.7 / 564.2
+   * - ``dpd_path/tap_gen[0].unit/even_bank/storage/rclk``
+     - 22.2 / 10.8
+     - -43.3 / 183.2
+     - -4.0 / 176.4
+   * - ``dpd_path/tap_gen[0].unit/even_bank/storage/wclk``
+     - -5.4 / -16.5
+     - -133.5 / 1151.9
+     - -27.0 / 1355.4
+   * - ``dpd_path/tap_gen[0].unit/odd_bank/storage/rclk``
+     - 7.4 / -3.9
+     - -22.7 / 185.6
+     - -0.2 / 178.4
+   * - ``dpd_path/tap_gen[0].unit/odd_bank/storage/wclk``
+     - -2.4 / -17.4
+     - -131.1 / 1159.2
+     - -33.1 / 1349.2
+   * - ``dpd_path/tap_gen[1].unit/even_bank/storage/rclk``
+     - 24.5 / 10.0
+     - 4.6 / 207.1
+     - 9.2 / 194.0
+   * - ``dpd_path/tap_gen[1].unit/even_bank/storage/wclk``
+     - -19.0 / -26.0
+     - -154.5 / 1125.9
+     - -37.0 / 1334.4
+   * - ``dpd_path/tap_gen[1].unit/odd_bank/storage/rclk``
+     - 23.5 / 10.3
+     - -28.8 / 179.6
+     - 9.2 / 175.5
+   * - ``dpd_path/tap_gen[1].unit/odd_bank/storage/wclk``
+     - 4.4 / -3.6
+     - -130.5 / 1156.6
+     - -27.5 / 1343.2
+   * - ``lms/master[0].table_macro/storage/rclk``
+     - 34.2 / 18.4
+     - -50.2 / 277.4
+     - 6.1 / 219.9
+   * - ``lms/master[0].table_macro/storage/wclk``
+     - 36.1 / 21.3
+     - -44.0 / 565.6
+     - 22.0 / 893.6
+
+Each pin's buffer is chosen in the tree stage from its arrivals at both corners:
+the candidate whose worse distance from the middle of the window, in half widths,
+is least, so that a figure of 1 or less lies inside it at both corners.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The budget below takes each cell's delay from the SS Liberty at its load and input
+slew, and each wire's as an Elmore delay with the M5 resistance and capacitance of
+the kit's set-up, all with the 5% late derate (``scripts/clock_budget.py``, whose
+full output is ``runs/clock_budget.rst``). It follows the latest register of each
+clock through the tree of section *Clocking*. The measured figures come from
+``scripts/clock_segments.tcl`` on the routed database of the release run.
+
+MEASURED_TABLE
+
+The divided registers pass two clock gates that a ``clk_dpd`` register does not,
+and the means of the three trees must lie within 30 ps, so the ``clk_dpd`` trees
+can come no earlier than the divided mean less 30 ps. The divided branches of the
+trunk exist to bring that mean down.
+
+Electrical repair by stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slew limit is the Liberty's maximum transition of 320 ps at every corner, and
+the capacitance limits are those of the Liberty output pins. Neither the Liberty
+nor the SDC limits fan-out, so no stage sets a fan-out limit, and the slew and
+capacitance limits bound the loads of every net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 18 36
+
+   * - stage
+     - slew
+     - capacitance
+     - parasitics
+     - reason
+   * - placement, resize step
+     - limit
+     - limit
+     - placement estimate
+     - later repairs work on better parasitics, so no margin is spent on an
+       estimate that routing replaces
+   * - tree stage, end of ``flow/cts_prepare.tcl``
+     - limit
+     - limit
+     - placement estimate
+     - the divider and unit gate copies, the quarter buffers of ``scan_en`` and
+       ``test_mode`` and the scan port buffers are made after placement, and their
+       nets get their buffer trees here
+   * - after the tree, ``flow/electrical.tcl``
+     - limit
+     - limit
+     - placement estimate, propagated clocks
+     - the cells that the tree stage adds after the repair above (delay cells,
+       register-file buffers and copies) are repaired ahead of hold repair
+   * - global route, ``flow/route_report.tcl``
+     - 10% margin (288 ps)
+     - 10% margin
+     - global-route estimate
+     - covers the largest ratio of extracted to estimated slew on nets near the
+       limit in run f07 (1.084, below)
+   * - route ECO, ``flow/route_eco.tcl``
+     - 10% margin
+     - 10% margin
+     - extraction, one corner a session, placement estimate on changed nets
+     - the extraction is the one sign-off uses, and the margin covers the nets that
+       the repair changes until they are routed
+
+``scan_en`` and ``test_mode`` are distributed again in the tree stage. Each quarter
+of the core width that holds loads gets a buffer at the middle of its loads, fed by
+a chain of buffers from the port's own buffer, and every load reached from the port
+through buffers is connected to its quarter's buffer. Inverters end the walk and
+stay as loads, so every load keeps its polarity. The repair at the end of the tree
+stage then builds the tree below each quarter buffer.
+
+The margin comes from run f07. For every net, the slew at its worst load pin on the
+global-route database (global-route estimate) was compared with the same pin on the
+extracted final database, one corner a session, on nets whose name and load count
+are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - nets estimated at 200 ps or more
+     - median ratio
+     - 90th percentile
+     - largest ratio
+     - nets estimated at 250 ps or more, largest ratio
+   * - SS
+     - 129
+     - 0.930
+     - 1.056
+     - 1.163
+     - 8 nets, 1.084 (``net5029``, 343.2 to 372.2 ps)
+   * - FF
+     - 13
+     - 1.018
+     - 1.171
+     - 1.280 (``net5029``, 217.0 to 277.8 ps)
+     - 1 net, 1.018 (``dpd_path/shadow/net4623``, 320.6 to 326.5 ps)
+
+With a 10% margin the global-route repair stops at 288 ps, which the largest ratio
+near the limit (1.084) brings to 312 ps once extracted. The larger ratios occur only
+on nets estimated at 235 ps or less, which were extracted at 280 ps or less. The
+total capacitance of the 549 nets compared (extracted slew above 150 ps at SS) came
+out at a median of 0.947 of the estimate and a 95th percentile of 1.034, and the
+worst pin at sign-off was at 16.21 fF of its 23.04 fF limit, so the same 10% is
+kept for capacitance.
 
 
 Planned and measured figures

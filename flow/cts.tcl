@@ -120,78 +120,25 @@ proc pin_arrival {iterm} {
 map_pins
 set report [report_trees "trees as built, slow corner, ps"]
 
-# group balance
-# the tree builder gives each group its own depth, so a group that arrives more than 10 ps ahead of
-# the latest group of its clock (groups of 50 registers or more) gets a smaller group cell, the
-# size that brings its mean nearest to 5 ps ahead of that group
-proc group_mean {root} {
-  set arrivals {}
-  foreach name [dict get $::tree_nets $root] {
-    foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
-      if {[$iterm isInputSignal] && [is_register $iterm]} {
-        lappend arrivals [pin_arrival $iterm]
-      }
-    }
-  }
-  return [list [mean $arrivals] [llength $arrivals]]
-}
-
-set sizes(BUF) {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-set sizes(ICG) {ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx1_ASAP7_75t_L}
-set balance_lines {}
-foreach domain {clk_dpd clk_obs clk_cfg} {
-  set latest 0.0
-  set means [dict create]
-  dict for {root root_domain} $::root_domain {
-    if {$root_domain ne $domain} {
-      continue
-    }
-    lassign [group_mean $root] group_mean count
-    dict set means $root $group_mean
-    if {$count >= 50} {
-      set latest [expr {max($latest, $group_mean)}]
-    }
-  }
-  set target [expr {$latest - 5.0}]
-  dict for {root group_mean} $means {
-    if {$group_mean >= $latest - 10.0} {
-      continue
-    }
-    set cell [[[$block findNet $root] getFirstOutput] getInst]
-    set original [[$cell getMaster] getName]
-    set family [string range $original 0 2]
-    set best [list [expr {abs($group_mean - $target)}] $original $group_mean]
-    foreach master $sizes($family) {
-      if {$master eq $original || [lsearch -exact $sizes($family) $master] < [lsearch -exact $sizes($family) $original]} {
-        continue
-      }
-      $cell swapMaster [[ord::get_db] findMaster $master]
-      estimate_parasitics -placement
-      set now [lindex [group_mean $root] 0]
-      if {abs($now - $target) < [lindex $best 0]} {
-        set best [list [expr {abs($now - $target)}] $master $now]
-      }
-      if {$now > $target} {
-        break
-      }
-    }
-    $cell swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-    lappend balance_lines [format "  %s %s: %s to %s, mean %.1f to %.1f (latest group %.1f)" $domain $root \
-      $original [lindex $best 1] $group_mean [lindex $best 2] $latest]
-  }
-}
-estimate_parasitics -placement
-foreach line $balance_lines {
-  puts $line
-}
-set report [concat $report $balance_lines [report_trees "trees with the groups balanced, slow corner, ps"]]
-
 # register-file clock pins
-# each pin gets a buffer of its own on the net of its clock's tree, below the same gate, that is
-# expected to bring it closest to 30 ps ahead of the registers of its clock within 30 um
-proc nearby_arrivals {clock x y} {
+# each pin gets a buffer of its own on a net of its clock's tree, below the same gate, chosen from
+# its arrivals at both corners: the lead over the registers of its clock within 30 um should lie in
+# the window of each corner (the specification, Clock trees)
+set ::windows {slow {10.0 150.0} fast {10.0 150.0}}
+
+proc scene_arrival {pin scene} {
+  sta::redirect_string_begin
+  sta::report_arrival -scene $scene $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival]} {
+    utl::error FLW 977 "No rising arrival at [get_full_name $pin] in scene $scene."
+  }
+  return $arrival
+}
+
+proc nearby_pins {clock x y} {
   set radius [expr {30 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set arrivals {}
+  set pins {}
   foreach pin [all_registers -clock_pins -clock clk_dpd] {
     set iterm [sta::sta_to_db_pin $pin]
     if {![is_register $iterm] || [domain_of [$iterm getName]] ne $clock} {
@@ -199,10 +146,24 @@ proc nearby_arrivals {clock x y} {
     }
     lassign [$iterm getAvgXY] found fx fy
     if {abs($fx - $x) + abs($fy - $y) < $radius} {
-      lappend arrivals [get_property $pin arrival_max_rise]
+      lappend pins $pin
     }
   }
-  return $arrivals
+  return $pins
+}
+
+proc pins_mean {pins scene} {
+  return [mean [lmap pin $pins {scene_arrival $pin $scene}]]
+}
+
+proc window_miss {leads} {
+  set miss 0.0
+  foreach scene {slow fast} {
+    lassign [dict get $::windows $scene] low high
+    set centre [expr {($low + $high) / 2.0}]
+    set miss [expr {max($miss, abs([dict get $leads $scene] - $centre) / (($high - $low) / 2.0))}]
+  }
+  return $miss
 }
 
 set macro_lines {}
@@ -217,105 +178,371 @@ foreach entry $::macro_clock_pins {
     set roots [dict get $::gate_nets $source]
     set clock [dict get $::root_domain [lindex $roots 0]]
   }
+
+  # a pin on a divided clock itself gets a divider copy of its own beside it, clocked from a net
+  # of the clk_dpd trees, because the divided groups near the banks are few and far off (bank
+  # write clocks 55 to 70 ps late in try g11). The copy stays at the pin and the tree net drives
+  # the wire to it: an ICGx2 at the tree net driving that wire took 90 ps (try g27).
+  set own_copy [expr {$source in {clk_obs clk_cfg}}]
+  if {$own_copy} {
+    set roots [dict get $::group_roots clk_dpd]
+  }
+
+  # the tap nets ahead of the group cells are candidates too, as they give the largest leads
   set candidates {}
   foreach root $roots {
-    lappend candidates {*}[dict get $::tree_nets $root]
+    set driver [[[$block findNet $root] getFirstOutput] getInst]
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    lappend candidates [[$input getNet] getName] {*}[dict get $::tree_nets $root]
   }
-  lassign [$iterm getAvgXY] found px py
-  set fanin [nearby_arrivals $clock $px $py]
-  if {[llength $fanin] == 0} {
-    set fanin [flop_arrivals $clock]
-  }
-  set target [expr {[mean $fanin] - 30.0}]
+  set candidates [lsort -unique $candidates]
 
-  set measured {}
+  lassign [$iterm getAvgXY] found px py
+  set fanin [nearby_pins $clock $px $py]
+  if {[llength $fanin] == 0} {
+    foreach pin [all_registers -clock_pins -clock clk_dpd] {
+      set register [sta::sta_to_db_pin $pin]
+      if {[is_register $register] && [domain_of [$register getName]] eq $clock} {
+        lappend fanin $pin
+      }
+    }
+  }
+  set fanin_mean [dict create]
+  foreach scene {slow fast} {
+    dict set fanin_mean $scene [pins_mean $fanin $scene]
+  }
+
+  # only the nets with a load within 30 um of the pin, or within 10 um of the nearest one, since
+  # a net whose loads are all far off brings the pin late over its long wire
+  set reach {}
   foreach candidate $candidates {
-    set arrivals {}
+    set loads [get_pins -of_objects [get_nets $candidate] -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      continue
+    }
     set nearest 1e9
     set tap {}
-    foreach sta_pin [get_pins -of_objects [get_nets $candidate]] {
-      if {[get_property $sta_pin direction] ne "input"} {
-        continue
-      }
+    foreach sta_pin $loads {
       lassign [[sta::sta_to_db_pin $sta_pin] getAvgXY] found lx ly
       set distance [expr {(abs($lx - $px) + abs($ly - $py)) / double($dbu)}]
       if {$distance < $nearest} {
         set nearest $distance
         set tap [list $lx $ly]
       }
-      lappend arrivals [get_property $sta_pin arrival_max_rise]
     }
-    if {[llength $arrivals] > 0} {
-      # the pin's own buffer sits at the net's load nearest to the pin and drives the wire from
-      # there: about 20 ps, and about 0.35 ps a um of wire at the slow corner
-      set predicted [expr {[mean $arrivals] + 20.0 + 0.35 * $nearest}]
-      lappend measured [list [expr {abs($predicted - $target)}] $candidate $tap $predicted $nearest]
-    }
+    lappend reach [list $candidate $loads $tap $nearest]
   }
-
-  # only the nets with a load within 30 um of the pin, or within 10 um of the nearest one, since
-  # a net whose loads are all far off brings the pin late over its long wire
-  set closest [tcl::mathfunc::min {*}[lmap entry $measured {lindex $entry 4}]]
-  set near {}
-  foreach entry $measured {
-    if {[lindex $entry 4] <= max(30.0, $closest + 10.0)} {
-      lappend near $entry
-    }
-  }
-  if {$near eq ""} {
+  if {$reach eq ""} {
     utl::error FLW 974 "No tree net found for $inst_name/$pin ($source)."
   }
+  set closest [tcl::mathfunc::min {*}[lmap entry $reach {lindex $entry 3}]]
+
+  # the pin's own buffer sits at the net's load nearest to the pin: about 20 ps and 0.35 ps a um
+  # of wire at SS, and 0.62 of that at FF
+  set near {}
+  foreach entry $reach {
+    lassign $entry candidate loads tap nearest
+    if {$nearest > max(30.0, $closest + 10.0)} {
+      continue
+    }
+    set own [expr {($own_copy ? 30.0 : 20.0) + 0.35 * $nearest}]
+    set leads [dict create]
+    foreach {scene scale} {slow 1.0 fast 0.62} {
+      dict set leads $scene [expr {[dict get $fanin_mean $scene] - [pins_mean $loads $scene] - $scale * $own}]
+    }
+    lappend near [list [window_miss $leads] $candidate $tap $nearest]
+  }
   set index 0
-  while {[$block findInst clock_macro_$index] ne "NULL"} {
+  while {[$block findInst clock_macro_$index] ne "NULL" || [$block findNet clock_macro_${index}_net] ne "NULL"} {
     incr index
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clock_macro_$index]
   set output [odb::dbNet_create $block clock_macro_${index}_net]
   $output setSigType CLOCK
-  [$buffer findITerm Y] connect $output
+  if {$own_copy} {
+    set original [$block findInst [expr {$source eq "clk_obs" ? "clocks/obs_gate/gate_cell" : "clocks/cfg_gate/gate_cell"}]]
+    set buffer [gate_copy $original [$original getName]_macro_$index ICGx4_ASAP7_75t_L $px $py \
+      [$block findNet [lindex $near 0 1]]]
+    set input_pin CLK
+    [$buffer findITerm GCLK] connect $output
+  } else {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clock_macro_$index]
+    set input_pin A
+    [$buffer findITerm Y] connect $output
+  }
   $iterm connect $output
   $buffer setPlacementStatus PLACED
 
-  # the estimate misses by up to 30 ps, so the best six are tried in turn and measured, and the
-  # first that brings the pin 20 to 40 ps ahead is kept, or else the nearest to 30 ps
+  # the estimate misses by up to 30 ps, so the best six are tried in turn and measured at both
+  # corners, and the first inside both windows is kept, or else the nearest to them
   set tried {}
   foreach entry [lrange [lsort -real -index 0 $near] 0 5] {
     lassign $entry miss candidate tap
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [$block findNet $candidate]
-    $buffer setLocation {*}$tap
+    [$buffer findITerm $input_pin] disconnect
+    [$buffer findITerm $input_pin] connect [$block findNet $candidate]
+    if {!$own_copy} {
+      $buffer setLocation {*}$tap
+    }
     estimate_parasitics -placement
-    set arrival [get_property [lindex [get_pins -of_objects [get_nets clock_macro_${index}_net] -filter "direction == input"] 0] arrival_max_rise]
-    set lead [expr {[mean $fanin] - $arrival}]
-    lappend tried [list [expr {abs($lead - 30.0)}] $candidate $tap]
-    if {$lead >= 20.0 && $lead <= 40.0} {
+    set sink [lindex [get_pins -of_objects [get_nets clock_macro_${index}_net] -filter "direction == input"] 0]
+    set leads [dict create]
+    foreach scene {slow fast} {
+      dict set leads $scene [expr {[dict get $fanin_mean $scene] - [scene_arrival $sink $scene]}]
+    }
+    set miss [window_miss $leads]
+    lappend tried [list $miss $candidate $tap]
+    if {$miss <= 1.0} {
       break
     }
   }
   lassign [lindex [lsort -real -index 0 $tried] 0] miss candidate tap
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect [$block findNet $candidate]
-  $buffer setLocation {*}$tap
-  lappend placed [list $inst_name $pin $clock $fanin clock_macro_${index}_net $candidate]
+  [$buffer findITerm $input_pin] disconnect
+  [$buffer findITerm $input_pin] connect [$block findNet $candidate]
+  if {!$own_copy} {
+    $buffer setLocation {*}$tap
+  }
+  lappend placed [list $inst_name $pin $clock $fanin $fanin_mean clock_macro_${index}_net $candidate]
 }
 detailed_placement
 estimate_parasitics -placement
-foreach entry $placed {
-  lassign $entry inst_name pin clock fanin net_name feed
-  set arrival 0.0
-  foreach sta_pin [get_pins -of_objects [get_nets $net_name]] {
-    if {[get_property $sta_pin direction] eq "input"} {
-      set arrival [get_property $sta_pin arrival_max_rise]
+
+# group balance
+# the latest group of each clock sets its insertion, so groups are only slowed, and never to the
+# latest group's mean. A group more than 65 ps ahead of the latest group of 50 registers or more
+# of its clock is brought towards 55 ps ahead, which keeps the skew under 80 ps with the spread
+# inside a group and leaves the mean as early as it can be. Then the groups of a clock whose mean
+# is more than 27 ps ahead of the latest mean are brought towards 27 ps ahead of it and no
+# nearer than 21, or 16 where the clock's mean would stay more than 27 ps ahead, because the
+# means must lie within 30 ps, even where that delays the latest group of that clock.
+proc group_mean {root} {
+  set arrivals {}
+  foreach name [dict get $::tree_nets $root] {
+    foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+      if {[$iterm isInputSignal] && [is_register $iterm]} {
+        lappend arrivals [pin_arrival $iterm]
+      }
     }
   }
-  lappend macro_lines [format "  %s/%s %s from %s: arrival %.1f, registers %.1f (%d)" $inst_name $pin \
-    $clock $feed $arrival [mean $fanin] [llength $fanin]]
+  return [list [mean $arrivals] [llength $arrivals]]
+}
+
+proc domain_groups {domain} {
+  set means [dict create]
+  set latest 0.0
+  dict for {root root_domain} $::root_domain {
+    if {$root_domain ne $domain} {
+      continue
+    }
+    lassign [group_mean $root] group_mean count
+    dict set means $root $group_mean
+    if {$count >= 50} {
+      set latest [expr {max($latest, $group_mean)}]
+    }
+  }
+  return [list $means $latest]
+}
+
+# a group buffer drives its root buffer alone beside it, so it can be any buffer or delay cell.
+# A unit gate gets such a cell ahead of its clock pin. The sizes do not order the delays
+# (BUFx6f is faster than BUFx8 here), and a swap needs new parasitics, so every cell is tried on
+# all the slowed groups at once and each group keeps the one nearest its target, not above it.
+set ::delay_masters {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+  HB4xp67_ASAP7_75t_L}
+
+proc delay_cell {root} {
+  set block [ord::get_db_block]
+  set driver [[[$block findNet $root] getFirstOutput] getInst]
+  if {[string match BUF* [[$driver getMaster] getName]] || [string match HB* [[$driver getMaster] getName]]} {
+    return $driver
+  }
+  set clock_pin [$driver findITerm CLK]
+  set feed [[$clock_pin getNet] getFirstOutput]
+  if {$feed ne "NULL" && [string match clocks/delay_* [[$feed getInst] getName]]} {
+    return [$feed getInst]
+  }
+  set index 0
+  while {[$block findInst clocks/delay_$index] ne "NULL"} {
+    incr index
+  }
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clocks/delay_$index]
+  lassign [$driver getLocation] x y
+  $cell setLocation [expr {$x - [[ord::get_db_block] getDbUnitsPerMicron]}] $y
+  $cell setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clocks_delay_$index]
+  $net setSigType CLOCK
+  [$cell findITerm A] connect [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  [$cell findITerm Y] connect $net
+  return $cell
+}
+
+proc remove_delay_cell {cell} {
+  set output [[$cell findITerm Y] getNet]
+  set input [[$cell findITerm A] getNet]
+  set loads [lmap iterm [$output getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+  odb::dbInst_destroy $cell
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+proc slow_groups {targets {floors {}}} {
+  set sizes [dict create]
+  set cells [dict create]
+  set start [dict create]
+  dict for {root limits} $targets {
+    dict set start $root [lindex [group_mean $root] 0]
+    set cell [delay_cell $root]
+    dict set cells $root [list $cell [[$cell getMaster] getName]]
+  }
+  set results [dict create]
+  foreach master $::delay_masters {
+    dict for {root entry} $cells {
+      [lindex $entry 0] swapMaster [[ord::get_db] findMaster $master]
+    }
+    estimate_parasitics -placement
+    dict for {root entry} $cells {
+      dict lappend results $root [list $master [lindex [group_mean $root] 0]]
+    }
+  }
+  set choice [dict create]
+  dict for {root entry} $cells {
+    lassign [dict get $targets $root] target ceiling
+    set best [list none [dict get $start $root]]
+    foreach result [dict get $results $root] {
+      lassign $result master now
+      if {$now <= $ceiling && abs($now - $target) < abs([lindex $best 1] - $target)} {
+        set best $result
+      }
+    }
+    dict set choice $root $best
+  }
+
+  # where a clock's mean must reach a floor, the group whose next slower cell ends earliest takes
+  # it, up to 5 ps over the ceiling, until the mean of the clock's registers reaches the floor,
+  # because the cells come in steps of up to 18 ps (BUFx4 to HB1xp67 on a group buffer, try g28)
+  dict for {domain floor} $floors {
+    set total 0.0
+    set count 0
+    dict for {root root_domain} $::root_domain {
+      if {$root_domain ne $domain} {
+        continue
+      }
+      lassign [group_mean $root] group_mean registers
+      if {[dict exists $choice $root]} {
+        set group_mean [lindex [dict get $choice $root] 1]
+      }
+      set total [expr {$total + $group_mean * $registers}]
+      incr count $registers
+      dict set sizes $root $registers
+    }
+    while {$total / max(1, $count) < $floor} {
+      set pick {}
+      dict for {root registers} $sizes {
+        if {![dict exists $choice $root] || [dict get $::root_domain $root] ne $domain} {
+          continue
+        }
+        lassign [dict get $targets $root] target ceiling
+        set now [lindex [dict get $choice $root] 1]
+        foreach result [dict get $results $root] {
+          if {[lindex $result 1] > $now && [lindex $result 1] <= $ceiling + 5.0 &&
+              ($pick eq "" || [lindex $result 1] < [lindex $pick 2 1])} {
+            set pick [list $root $registers $result]
+          }
+        }
+      }
+      if {$pick eq ""} {
+        break
+      }
+      lassign $pick root registers next
+      set total [expr {$total + ([lindex $next 1] - [lindex [dict get $choice $root] 1]) * $registers}]
+      dict set choice $root $next
+    }
+  }
+
+  set lines {}
+  dict for {root entry} $cells {
+    lassign $entry cell original
+    lassign [dict get $targets $root] target ceiling
+    set name [$cell getName]
+    set best [dict get $choice $root]
+    if {[lindex $best 0] ne "none"} {
+      $cell swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    } elseif {[string match clocks/delay_* $name]} {
+      remove_delay_cell $cell
+    } else {
+      $cell swapMaster [[ord::get_db] findMaster $original]
+      set best [list $original [dict get $start $root]]
+    }
+    lappend lines [format "%s: %s %s, mean %.1f to %.1f (target %.1f, at most %.1f)" $root $name \
+      [lindex $best 0] [dict get $start $root] [lindex $best 1] $target $ceiling]
+  }
+  estimate_parasitics -placement
+  return $lines
+}
+
+set balance_lines {}
+set targets [dict create]
+foreach domain {clk_dpd clk_obs clk_cfg} {
+  lassign [domain_groups $domain] means latest
+  dict for {root group_mean} $means {
+    if {$group_mean < $latest - 65.0} {
+      dict set targets $root [list [expr {$latest - 55.0}] [expr {$latest - 10.0}]]
+    }
+  }
+}
+if {[dict size $targets] > 0} {
+  lappend balance_lines {*}[lmap line [slow_groups $targets] {string cat "  skew " $line}]
+}
+
+set domain_means [dict create]
+foreach domain {clk_dpd clk_obs clk_cfg} {
+  dict set domain_means $domain [mean [flop_arrivals $domain]]
+}
+set latest_mean [tcl::mathfunc::max {*}[dict values $domain_means]]
+set targets [dict create]
+set floors [dict create]
+foreach domain {clk_dpd clk_obs clk_cfg} {
+  if {[dict get $domain_means $domain] >= $latest_mean - 27.0} {
+    continue
+  }
+  dict set floors $domain [expr {$latest_mean - 27.0}]
+  lassign [domain_groups $domain] means latest
+  dict for {root group_mean} $means {
+    if {$group_mean < $latest_mean - 29.0} {
+      dict set targets $root [list [expr {$latest_mean - 27.0}] [expr {$latest_mean - 21.0}]]
+    }
+  }
+}
+if {[dict size $targets] > 0} {
+  lappend balance_lines {*}[lmap line [slow_groups $targets $floors] {string cat "  means " $line}]
+}
+foreach line $balance_lines {
+  puts $line
+}
+set report [concat $report $balance_lines [report_trees "trees with the register files and the groups balanced, slow corner, ps"]]
+
+# register-file leads once the groups are balanced
+foreach entry $placed {
+  lassign $entry inst_name pin clock fanin fanin_mean net_name feed
+  set sink [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] 0]
+  set figures {}
+  foreach scene {slow fast} {
+    set arrival [scene_arrival $sink $scene]
+    set registers [pins_mean $fanin $scene]
+    lappend figures [format "%s arrival %.1f, registers %.1f, lead %.1f" $scene $arrival \
+      $registers [expr {$registers - $arrival}]]
+  }
+  lappend macro_lines [format "  %s/%s %s from %s (%d registers): %s" $inst_name $pin $clock $feed \
+    [llength $fanin] [join $figures "; "]]
 }
 foreach line $macro_lines {
   puts $line
 }
 
-set report [concat $report $macro_lines [report_trees "trees with the register files, slow corner, ps"]]
+set report [concat $report $macro_lines]
 set file [open $::env(REPORTS_DIR)/cts_clocks.txt w]
 puts $file [join $report "\n"]
 close $file

@@ -113,21 +113,31 @@ foreach {domain net} [list clk_dpd $root_net clk_obs $obs_net clk_cfg $cfg_net] 
 }
 
 # trunk
-# an H from the middle of the strip, fed from the clock unit, on M5 and above like every clock
-# net. Its two branch nets each reach two quarters of the strip, whose cells hang on them, so
-# every quarter sits the same four buffers from the root. The trunk has no wider rule: double
-# width and spacing left Rect Only faults at the M4 and M5 vias that the router did not clear
-# in 20 iterations (try t4).
+# a buffer beside the clock unit drives four: one at a quarter of the strip for the two west
+# quarters, one at the middle for the two east quarters, and one beside each of those for the
+# copies of the divider gates in its half. The first two drive a buffer at the middle of each
+# quarter, which drives that quarter's groups and unit gates. So a clk_dpd register is three
+# buffers from the root and a divided register two buffers and its divider copy, and no clock
+# runs to the middle and back (the earlier H put four buffers and 244 um of wire between the
+# root and a quarter-one group, run f07). The trunk nets run on M5 and above like every clock
+# net, at the default width: double width and spacing left Rect Only faults at the M4 and M5
+# vias (try t4).
 set trunk_master BUFx16f_ASAP7_75t_L
 set tap_x {}
 for {set tap 0} {$tap < $taps} {incr tap} {
   lappend tap_x [expr {int($core_west + ($tap + 0.5) * $tap_width)}]
 }
+set west_x [expr {$core_west + $core_width / 4}]
+set middle_x [expr {$core_west + $core_width / 2}]
 set root [add_cell $trunk_master clocks/trunk_root [expr {$unit_x + [um 10]}] $unit_y]
-set feed [add_cell $trunk_master clocks/trunk_feed [expr {$core_west + $core_width / 4}] $core_middle]
-set middle [add_cell $trunk_master clocks/trunk_middle [expr {$core_west + $core_width / 2}] $core_middle]
-set west [add_cell $trunk_master clocks/trunk_west [expr {$core_west + $core_width / 4}] $core_middle]
-set east [add_cell $trunk_master clocks/trunk_east [expr {$core_west + 3 * $core_width / 4}] $core_middle]
+set middle_west [add_cell $trunk_master clocks/trunk_middle_west $west_x $core_middle]
+set middle_east [add_cell $trunk_master clocks/trunk_middle_east $middle_x $core_middle]
+set divided_west [add_cell $trunk_master clocks/trunk_divided_west [expr {$west_x - [um 3]}] $core_middle]
+set divided_east [add_cell $trunk_master clocks/trunk_divided_east [expr {$middle_x - [um 3]}] $core_middle]
+set quarters {}
+for {set tap 0} {$tap < $taps} {incr tap} {
+  lappend quarters [add_cell $trunk_master clocks/trunk_quarter_$tap [lindex $tap_x $tap] $core_middle]
+}
 
 foreach iterm [$root_net getITerms] {
   if {[$iterm isInputSignal]} {
@@ -136,21 +146,32 @@ foreach iterm [$root_net getITerms] {
 }
 [$root findITerm A] connect $root_net
 set trunk_nets [list $root_net]
-foreach {driver loads_of} [list $root [list $feed] $feed [list $middle] $middle [list $west $east] $west {} $east {}] {
+set drives [list $root [list $middle_west $middle_east $divided_west $divided_east] \
+  $middle_west [lrange $quarters 0 [expr {$taps / 2 - 1}]] $middle_east [lrange $quarters [expr {$taps / 2}] end] \
+  $divided_west {} $divided_east {}]
+foreach quarter $quarters {
+  lappend drives $quarter {}
+}
+set branches {}
+set divided_branches {}
+foreach {driver loads_of} $drives {
   set net [add_net [string map {/ _} [$driver getName]]]
   [$driver findITerm Y] connect $net
   foreach load $loads_of {
     [$load findITerm A] connect $net
   }
   lappend trunk_nets $net
+  if {[string match *trunk_quarter* [$driver getName]]} {
+    lappend branches $net
+  } elseif {[string match *trunk_divided* [$driver getName]]} {
+    lappend divided_branches $net
+  }
 }
-set branches [lrange $trunk_nets end-1 end]
 
 # tap cells
-# the divided clocks get a copy of their divider gate at each tap, all copies under the one
-# generated clock of each. Below the tap each group of registers gets a buffer, and each unit's
-# own gate a copy in every quarter that holds its registers, so the tree builder works on one
-# quarter at a time.
+# each group of registers gets a buffer, and each unit's own gate a copy in every quarter that
+# holds its registers, so the tree builder works on one quarter at a time. A divided group or
+# unit gate also gets a copy of its divider gate, all copies under the one generated clock of each.
 set group_master BUFx12f_ASAP7_75t_L
 set unit_gate_master ICGx2_ASAP7_75t_L
 
@@ -198,9 +219,12 @@ proc split_rows {iterms limit} {
   return $parts
 }
 
-# every group and unit gate of a divided clock gets a copy of its divider gate beside it, fed
-# from the trunk, so that the copy drives a short wire only
-proc divider_copy {domain x y branch} {
+# every group and unit gate of a divided clock gets a copy of its divider gate, fed from the
+# divided branch of its half. The copies of a half stand together beside the branch buffer, so
+# that the branch net stays short (spread beside their groups, the far copy of the east half was
+# 94 ps down the branch at SS in try g15, and 50 ps with the copies at the middle of each
+# quarter in try g16), and each copy, an ICGx4, drives one wire to its group.
+proc divider_copy {domain x y branch master} {
   set block [ord::get_db_block]
   set original [$block findInst [expr {$domain eq "clk_obs" ? "clocks/obs_gate/gate_cell" : "clocks/cfg_gate/gate_cell"}]]
   set name [$original getName]
@@ -208,7 +232,7 @@ proc divider_copy {domain x y branch} {
   if {$copies > 0} {
     set name ${name}_$copies
   }
-  set cell [gate_copy $original $name ICGx4_ASAP7_75t_L [expr {$x - [um 1.5]}] $y $branch]
+  set cell [gate_copy $original $name $master [expr {$x - [um 1.5]}] $y $branch]
   set net [[$cell findITerm GCLK] getNet]
   if {$net eq "NULL"} {
     set net [add_net clocks_[string range $domain 4 end]_copy_$copies]
@@ -231,7 +255,8 @@ set ::root_domain [dict create]
 set ::group_roots [dict create]
 for {set tap 0} {$tap < $taps} {incr tap} {
   set x [lindex $tap_x $tap]
-  set branch [lindex $branches [expr {$tap < $taps / 2 ? 0 : 1}]]
+  set branch [lindex $branches $tap]
+  set divided_branch [lindex $divided_branches [expr {$tap < $taps / 2 ? 0 : 1}]]
   foreach domain {clk_dpd clk_obs clk_cfg} {
     set keys [dict keys $loads $domain,$tap,*]
     if {[llength $keys] == 0} {
@@ -250,13 +275,9 @@ for {set tap 0} {$tap < $taps} {incr tap} {
         lassign [middle_of $iterms] gx gy
         set tap_net $branch
         if {$domain ne "clk_dpd"} {
-          set tap_net [divider_copy $domain $gx $gy $branch]
-        } elseif {![string match *,registers $key]} {
-          set feed_name clocks/gate_feed_${tap}_[string map {/ _} [lindex [split $key ,] 3]]$suffix
-          set feed [add_cell $group_master $feed_name [expr {$gx - [um 1.5]}] $gy]
-          set tap_net [add_net [string map {/ _} $feed_name]]
-          [$feed findITerm A] connect $branch
-          [$feed findITerm Y] connect $tap_net
+          # a copy that feeds a unit gate drives one clock pin beside it, so the smaller gate serves
+          lassign [[[$divided_branch getFirstOutput] getInst] getLocation] copy_x copy_y
+          set tap_net [divider_copy $domain $copy_x $copy_y $divided_branch ICGx4_ASAP7_75t_L]
         }
         if {[string match *,registers $key]} {
           set group [add_cell $group_master clocks/group_${tap}_$short$suffix $gx $gy]
@@ -294,6 +315,8 @@ for {set tap 0} {$tap < $taps} {incr tap} {
 # as planned
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $::tree_roots]]
 utl::info FLW 973 "Tree roots: [llength $::tree_roots] nets."
+
+source $::env(FLOW_SCRIPTS)/test_distribution.tcl
 
 # scan port buffers
 # the chains are stitched after the flow has buffered the ports, so a scan port could meet a
@@ -337,7 +360,7 @@ detailed_placement
 # the trunk, divider gate copies and group buffers are held where they were put, and the enables
 # and test_mode that now reach the copies along the strip are buffered ahead of the tree
 foreach inst [$block getInsts] {
-  if {[regexp {^clocks/(trunk_|group_|gate_feed_|obs_gate/|cfg_gate/)} [$inst getName]]} {
+  if {[regexp {^clocks/(trunk_|group_|obs_gate/|cfg_gate/)} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }

@@ -3,7 +3,8 @@ route_settings = $(shell sed -n '/^# $(1)$$/,/^$$/p' flow/config_route.mk)
 
 # the clock tree starts from the variant's placed database, which is built first if it is missing
 PLACED_HASH      := $(firstword $(shell cat $(RESULTS_DIR)/3_place.odb 2>/dev/null | sha256sum))
-CTS_HASH         := $(call hash,flow/cts_prepare.tcl flow/cts.tcl flow/hold.tcl flow/setup.tcl flow/parasitics.tcl,\
+CTS_HASH         := $(call hash,flow/cts_prepare.tcl flow/test_distribution.tcl flow/cts.tcl flow/electrical.tcl \
+                      flow/hold.tcl flow/setup.tcl flow/parasitics.tcl,\
                       $(PLACED_HASH) $(call route_settings,clock tree))
 GLOBALROUTE_HASH := $(call hash,flow/route_report.tcl,$(CTS_HASH) $(call route_settings,routing))
 # detailed routing runs on a fixed twelve threads, with nothing else running beside it
@@ -16,12 +17,14 @@ PYTHON_EXE       ?= python3
 
 .PHONY: cts globalroute route final signoff-full
 
+# the electrical repair after the tree runs in a session of its own, see flow/electrical.tcl
 # hold is repaired in a session of its own with the fast corner alone and then in one with the
 # slow corner alone (a scan input missed hold at SS only in run f03), see flow/cts.tcl,
 # and setup once more after it with both corners, see flow/setup.tcl
 cts: $(if $(wildcard $(RESULTS_DIR)/3_place.odb),,place)
 	$(call stage,cts,$(CTS_HASH),$(RESULTS_DIR)/4_cts.odb,\
 	  $(ORFS_ROUTE) do-4_1_cts do-4_cts && \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/electrical.tcl RUN_LOG_NAME_STEM=4_2_electrical && \
 	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast && \
 	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_slow CORNERS=slow && \
 	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/setup.tcl RUN_LOG_NAME_STEM=4_3_setup)

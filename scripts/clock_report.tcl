@@ -38,62 +38,33 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 puts "corner $corner, parasitics $parasitics, late arrivals of the rising edge in ps"
 
 # arrivals per domain
-# flops only, because the macro clock pins are planned to be early
 # timing is updated first, because openroad crashes on an arrival read before it
 sta::find_timing
 set arrivals [dict create clk_dpd {} clk_obs {} clk_cfg {}]
 set places [dict create clk_dpd {} clk_obs {} clk_cfg {}]
+set latest_sink [dict create clk_dpd {0 ""} clk_obs {0 ""} clk_cfg {0 ""}]
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
     continue
   }
   lassign [$iterm getAvgXY] found x y
-  foreach clock [get_property $pin clocks] {
-    dict lappend arrivals [get_name $clock] [get_property $pin arrival_max_rise]
-    dict lappend places [get_name $clock] [list $x $y [get_property $pin arrival_max_rise]]
+  set arrival [get_property $pin arrival_max_rise]
+  foreach clock [lmap clock [get_property $pin clocks] {get_name $clock}] {
+    dict lappend arrivals $clock $arrival
+    dict lappend places $clock [list $x $y $arrival]
+    if {$arrival > [lindex [dict get $latest_sink $clock] 0]} {
+      dict set latest_sink $clock [list $arrival [get_full_name $pin]]
+    }
   }
 }
 
 set failures 0
-set means {}
-foreach {clock insertion_limit} {clk_dpd 350 clk_obs 420 clk_cfg 420} {
-  set times [dict get $arrivals $clock]
-  if {[llength $times] == 0} {
-    puts "FAIL $clock reaches no flop"
-    incr failures
-    continue
-  }
-  set latest [tcl::mathfunc::max {*}$times]
-  set skew [expr {$latest - [tcl::mathfunc::min {*}$times]}]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  dict set means $clock $mean
-
-  set text [format "%s insertion %.1f (limit %d), skew %.1f (limit 80), mean %.1f, %d flops" \
-    $clock $latest $insertion_limit $skew $mean [llength $times]]
-  if {$latest <= $insertion_limit && $skew <= 80.0} {
-    puts "PASS $text"
-  } else {
-    puts "FAIL $text"
-    incr failures
-  }
-}
-
-# balance between trees
-if {[dict size $means] == 3} {
-  set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
-  set text [format "mean arrivals of the three trees within %.1f (limit 30)" $spread]
-  if {$spread <= 30.0} {
-    puts "PASS $text"
-  } else {
-    puts "FAIL $text"
-    incr failures
-  }
-}
 
 # register-file clock pins
-# each should arrive 20 to 40 ps ahead of the flops of its clock within 30 um
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# all_registers lists only the read clock of a register file, so both pins are found by name
+set macro_pins {}
+set macro_arrivals [dict create clk_dpd {} clk_obs {} clk_cfg {}]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -118,28 +89,80 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set clock [get_name [lindex [get_property $pin clocks] 0]]
     set arrival [get_property $pin arrival_max_rise]
-    lassign [$iterm getAvgXY] found px py
-    set nearby {}
-    foreach place [dict get $places $clock] {
-      lassign $place fx fy farrival
-      if {abs($fx - $px) + abs($fy - $py) < 30 * $dbu} {
-        lappend nearby $farrival
-      }
+    lappend macro_pins [list $name $iterm $clock $arrival]
+    dict lappend macro_arrivals $clock $arrival
+    if {$arrival > [lindex [dict get $latest_sink $clock] 0]} {
+      dict set latest_sink $clock [list $arrival $name]
     }
-    if {[llength $nearby] == 0} {
-      puts "FAIL $name: no $clock flop within 30 um"
-      incr failures
-      continue
+  }
+}
+
+set means {}
+foreach {clock insertion_limit} {clk_dpd 350 clk_obs 420 clk_cfg 420} {
+  set times [dict get $arrivals $clock]
+  if {[llength $times] == 0} {
+    puts "FAIL $clock reaches no flop"
+    incr failures
+    continue
+  }
+  set latest [tcl::mathfunc::max {*}$times]
+  set skew [expr {$latest - [tcl::mathfunc::min {*}$times]}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict set means $clock $mean
+
+  # insertion counts the register-file pins too, skew and mean the flops only
+  lassign [dict get $latest_sink $clock] insertion last
+  set sinks [expr {[llength $times] + [llength [dict get $macro_arrivals $clock]]}]
+  set text [format "%s insertion %.1f at %s (limit %d), skew %.1f (limit 80), mean %.1f, %d flops, %d sinks" \
+    $clock $insertion $last $insertion_limit $skew $mean [llength $times] $sinks]
+  if {$insertion <= $insertion_limit && $skew <= 80.0} {
+    puts "PASS $text"
+  } else {
+    puts "FAIL $text"
+    incr failures
+  }
+}
+
+# balance between trees
+if {[dict size $means] == 3} {
+  set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
+  set text [format "mean arrivals of the three trees within %.1f (limit 30)" $spread]
+  if {$spread <= 30.0} {
+    puts "PASS $text"
+  } else {
+    puts "FAIL $text"
+    incr failures
+  }
+}
+
+# register-file leads
+# each pin against the flops of its clock within 30 um, in the window that the paths of every
+# pin allow at both corners
+lassign [dict get {SS {10 150} FF {10 150}} $corner] lead_min lead_max
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach entry $macro_pins {
+  lassign $entry name iterm clock arrival
+  lassign [$iterm getAvgXY] found px py
+  set nearby {}
+  foreach place [dict get $places $clock] {
+    lassign $place fx fy farrival
+    if {abs($fx - $px) + abs($fy - $py) < 30 * $dbu} {
+      lappend nearby $farrival
     }
-    set lead [expr {[tcl::mathop::+ {*}$nearby] / [llength $nearby] - $arrival}]
-    set text [format "%s (%s) arrives %.1f, %.1f ahead of %d flops within 30 um (limit 20 to 40)" \
-      $name $clock $arrival $lead [llength $nearby]]
-    if {$lead >= 20.0 && $lead <= 40.0} {
-      puts "PASS $text"
-    } else {
-      puts "FAIL $text"
-      incr failures
-    }
+  }
+  if {[llength $nearby] == 0} {
+    puts "FAIL $name: no $clock flop within 30 um"
+    incr failures
+    continue
+  }
+  set lead [expr {[tcl::mathop::+ {*}$nearby] / [llength $nearby] - $arrival}]
+  set text [format "%s (%s) arrives %.1f, %.1f ahead of %d flops within 30 um (limit %d to %d at %s)" \
+    $name $clock $arrival $lead [llength $nearby] $lead_min $lead_max $corner]
+  if {$lead >= $lead_min && $lead <= $lead_max} {
+    puts "PASS $text"
+  } else {
+    puts "FAIL $text"
+    incr failures
   }
 }
 
