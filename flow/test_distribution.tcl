@@ -48,10 +48,60 @@ proc test_buffer {master name x y input} {
   }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
   return $net
+}
+
+# fan-out
+# a quarter's loads are cut in two along the longer side until at most 24 remain, and each part
+# gets a buffer at its middle, then the buffers likewise. With the repair alone, 80 scan-enable
+# pins hung on one net, whose routed M2 and M3 wires brought them to 368 ps at FF (run f08).
+proc split_loads {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -command [list apply {{index a b} {
+    expr {[lindex [$a getAvgXY] $index] - [lindex [$b getAvgXY] $index]}
+  }} $index] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_loads [lrange $sorted $half end] $limit]]
+}
+
+proc fanout_tree {net iterms name} {
+  if {[llength $iterms] <= 24} {
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    return
+  }
+  set inputs {}
+  set index 0
+  foreach part [split_loads $iterms 24] {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $part {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set part_net [test_buffer BUFx6f_ASAP7_75t_L ${name}_$index [expr {$sum_x / [llength $part]}] \
+      [expr {$sum_y / [llength $part]}] $net]
+    foreach iterm $part {
+      $iterm connect $part_net
+    }
+    set buffer [[$part_net getFirstOutput] getInst]
+    [$buffer findITerm A] disconnect
+    lappend inputs [$buffer findITerm A]
+    incr index
+  }
+  fanout_tree $net $inputs ${name}_up
 }
 
 # quarters
@@ -100,9 +150,7 @@ proc distribute_test_signal {port} {
       set x [expr {$sum_x / [llength $iterms]}]
       set y [expr {$sum_y / [llength $iterms]}]
       set quarter_net [test_buffer BUFx12f_ASAP7_75t_L ${port}_quarter_$quarter $x $y $feed]
-      foreach iterm $iterms {
-        $iterm connect $quarter_net
-      }
+      fanout_tree $quarter_net $iterms ${port}_quarter_${quarter}
     }
     if {$quarter < $last} {
       set feed [test_buffer BUFx6f_ASAP7_75t_L ${port}_feed_$quarter [expr {$x - $feed_offset}] $y $feed]
