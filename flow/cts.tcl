@@ -188,12 +188,21 @@ foreach entry $::macro_clock_pins {
     set roots [dict get $::group_roots clk_dpd]
   }
 
-  # the tap nets ahead of the group cells are candidates too, as they give the largest leads
+  # the tap nets ahead of the group buffers are candidates too, as they give the largest leads,
+  # but never the net ahead of a unit gate, whose clock is not yet gated: run f09 clocked the LMS
+  # table from there, and sign-off's equivalence check found its pins off their gate. A pin's
+  # own divider copy takes only ungated clk_dpd nets for the same reason.
   set candidates {}
   foreach root $roots {
     set driver [[[$block findNet $root] getFirstOutput] getInst]
-    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-    lappend candidates [[$input getNet] getName] {*}[dict get $::tree_nets $root]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      if {$own_copy} {
+        continue
+      }
+    } else {
+      lappend candidates [[[$driver findITerm A] getNet] getName]
+    }
+    lappend candidates {*}[dict get $::tree_nets $root]
   }
   set candidates [lsort -unique $candidates]
 
