@@ -347,11 +347,18 @@ copy of its divider gate.
        their outputs (``clocks/obs_gate/gate_cell*``).
    * - enables
      - ``scan_en`` and ``test_mode`` are distributed along the strip from their west
-       pins by a buffer per quarter placed beside its loads, and the flow repairs
-       below each (``flow/test_distribution.tcl``).
+       pins by a buffer per quarter placed beside its loads, and below it a tree of
+       ``BUFx6f`` in which no net has more than 24 loads (``flow/test_distribution.tcl``).
    * - trees
      - The tree builder works below the group buffers and unit gates only, one net at
        a time.
+   * - macros
+     - Before the balance, which then counts their load, each register-file clock
+       pin gets a buffer on a net of its own clock and gate (the quarter net ahead of
+       a group, or a net of its tree), measured at SS and FF, that brings its lead
+       nearest to the middle of the window of section *Clock trees*. A pin on
+       ``clk_obs`` or ``clk_cfg`` itself gets a divider copy of its own beside it
+       instead, clocked from a net of the ``clk_dpd`` trees.
    * - balance
      - Groups are only slowed. A group buffer drives only the root buffer beside it,
        so it can be made any buffer or delay cell (``BUFx12f`` to ``BUFx2``,
@@ -363,15 +370,9 @@ copy of its divider gate.
        nearer than 21 ps, and the groups whose next cell ends earliest take it, up to
        16 ps ahead, until the clock's mean is within 27 ps, so that the means stay
        within 30 ps.
-   * - macros
-     - Each register-file clock pin gets a buffer on a net of its own clock and gate
-       (the quarter net ahead of a group, or a net of its tree), measured at SS and
-       FF, that brings its lead nearest to the middle of both windows of section
-       *Clock trees*. A pin on ``clk_obs`` or ``clk_cfg`` itself gets a divider copy
-       of its own beside it instead, clocked from a net of the ``clk_dpd`` trees.
    * - electrical
-     - Slew, capacitance and fan-out are repaired once more after the tree, in a
-       session of its own ahead of hold repair (``flow/electrical.tcl``).
+     - Slew and capacitance are repaired once more after the tree, in a session of
+       its own ahead of hold repair (``flow/electrical.tcl``).
 
 Compared with a divided tree that starts at one gate at the root, the copies at the
 groups keep the divided trees short and let the enables run along the strip as data.
@@ -933,7 +934,88 @@ full output is ``runs/clock_budget.rst``). It follows the latest register of eac
 clock through the tree of section *Clocking*. The measured figures come from
 ``scripts/clock_segments.tcl`` on the routed database of the release run.
 
-MEASURED_TABLE
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - segment (ps)
+     - ``clk_dpd`` budget
+     - ``clk_dpd`` tree stage
+     - ``clk_dpd`` routed
+     - ``clk_obs`` budget
+     - ``clk_obs`` tree stage
+     - ``clk_obs`` routed
+   * - port and root mux
+     - 63.0
+     - 61.9
+     - 61.7
+     - 63.0
+     - 61.9
+     - 61.7
+   * - trunk
+     - 200.0
+     - 166.0
+     - 143.6
+     - 149.8
+     - 125.5
+     - 120.6
+   * - divider copy
+     -
+     -
+     -
+     - 75.4
+     - 74.5
+     - 72.9
+   * - unit gate
+     -
+     -
+     -
+     - 30.6
+     - 31.7
+     - 32.0
+   * - group cell and root buffer
+     - 57.2
+     - 73.6
+     - 65.4
+     - 34.1
+     - 30.8
+     - 28.9
+   * - local tree
+     - 64.7
+     - 50.0
+     - 77.6
+     - 64.8
+     - 71.4
+     - 69.8
+   * - routing allowance
+     - 8.0
+     -
+     -
+     - 8.0
+     -
+     -
+   * - insertion
+     - 392.9
+     - 351.6
+     - 348.4
+     - 425.7
+     - 395.7
+     - 386.0
+   * - limit
+     - 350
+     - 350
+     - 350
+     - 420
+     - 420
+     - 420
+
+The measured columns are run f08's tree stage (placement parasitics) and its routed
+database (extracted), each for the latest register of the clock, which need not be
+the same register in both. The ``clk_dpd`` group figures include the delay that the
+balance adds to bring the means within 30 ps. The budget does not close: its
+Elmore wire delays with the M5 resistance read the long trunk nets 35 to 55 ps
+slower than the timer does on the placed or routed database, which routes them on
+M5 and M6.
 
 The divided registers pass two clock gates that a ``clk_dpd`` register does not,
 and the means of the three trees must lie within 30 ps, so the ``clk_dpd`` trees

@@ -230,6 +230,35 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 8,247
      - 54.2% / 56.9%
      - 58,159 / 62,135
+   * - f08
+     - 2
+     - GDS, ``make signoff`` on a clean clone of ``371ce50``; sign-off stopped by a net and a
+       cell of one name
+     - +15.9 / 0
+     - +102.0 / 0
+     - +505.5 / 0
+     - +5.3
+     - 0
+     - 0 (router); DRC check passes
+     - 8,191
+     - 54.2% / 56.6%
+     - 58,159 / 60,923
+   * - f09
+     - 2
+     - GDS, ``make signoff`` on a clean clone of ``2bb2f9c``; sign-off failed equiv and rtl on the
+       LMS table's clock pins
+     - +1.8 / 0
+     - +106.4 / 0
+     - +501.9 / 0
+     - +5.8
+     - 0
+     - 0 (router); DRC check passes
+     - 8,207
+     - 54.2% / 56.7%
+     - 58,159 / 61,259
+Hold repair before routing, at FF with a 15 ps margin from f07 on and 10 ps before, inserted
+2,646 buffers for 1,314 endpoints in f04, 2,615 for 1,323 in f05, 5,253 for 3,657 in f07 and
+4,118 for 3,598 in f08 and 4,156 for 3,595 in f09.
 
 Records: ``r01.rst`` (the first count, constant rows in the compressor trees), ``r02.rst`` (the
 first placement, the ``test_mode`` budget), ``r03.rst`` (the index unit at the wrong end),
@@ -241,10 +270,14 @@ tries of a post-route hold ECO), ``f04.rst`` (the third GDS and sign-off, with i
 ``f04_routed.png`` and cross-ratio table), ``f05.rst`` (the fourth GDS and sign-off, with
 ``f05_routed.png`` and ``f05_cross_ratio.rst``), ``f06.rst`` (the refresh path at placement, the
 tries of the planned clock tree c01 to t4, the index fence p02, the trunk wire rule), ``f07.rst``
-(the release run, the current result, with ``f07_routed.png``, ``f07_clock_tree.png`` and
-``f07_cross_ratio.rst``). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
+(the release run of release 1.0, with ``f07_routed.png``, ``f07_clock_tree.png`` and
+``f07_cross_ratio.rst``), ``g31.rst`` (the clock tries g01 to g31 built from the latency budget,
+with the budget's output ``clock_budget.rst``), ``f08.rst`` (the first release run of the new
+trees, stopped at sign-off by a naming fault), ``f09.rst`` (the second, with
+``f09_routed.png``, ``f09_clock_tree.png`` and ``f09_cross_ratio.rst``). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
 
 The DRC check of ``signoff run`` runs the kit's deck on a sample of the die's windows (37 of 182
-in runs f02 to f07) and leaves out rules that stock blocks also break (16,564 markers in 17
-rules in f02, 35,664 in 16 rules in f05, 35,157 in 16 rules in f07, read from its notes);
+in runs f02 to f09) and leaves out rules that stock blocks also break (16,564 markers in 17
+rules in f02, 35,664 in 16 rules in f05, 35,157 in 16 rules in f07, 35,084 in f08 and 35,088 in f09, read
+from its notes);
 "DRC check passes" above means that check's verdict, not a clean run of the deck on the whole die.

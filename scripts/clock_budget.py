@@ -89,7 +89,8 @@ TREES = {
         # each copy drives one wire to its unit gate, up to 100 um in the far quarter
         ("divider copy", [("ICGx4_ASAP7_75t_L", "CLK", "GCLK", "M5", 100, 100, 0, ("ICGx2_ASAP7_75t_L", "CLK"), [], 0.0)]),
         ("unit gate", [("ICGx2_ASAP7_75t_L", "CLK", "GCLK", "M5", 2, 2, 0, ("BUFx12f_ASAP7_75t_L", "A"), [], 0.0)]),
-        ("group root", STAGES["group root"]),
+        # a unit gate drives the tree builder's root buffer itself
+        ("group root", STAGES["group root"][1:]),
         ("local tree", STAGES["local tree"]),
     ],
 }
