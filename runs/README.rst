@@ -256,9 +256,23 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 8,207
      - 54.2% / 56.7%
      - 58,159 / 61,259
+   * - f10
+     - 2
+     - GDS, ``make signoff`` on a clean clone of ``fc11d67``, the release run of release 1.1;
+       ``SIGNOFF PASS``
+     - +8.7 / 0
+     - +104.3 / 0
+     - +504.8 / 0
+     - +5.1
+     - 0
+     - 0 (router); DRC check passes
+     - 8,201
+     - 54.2% / 56.7%
+     - 58,159 / 61,168
+
 Hold repair before routing, at FF with a 15 ps margin from f07 on and 10 ps before, inserted
-2,646 buffers for 1,314 endpoints in f04, 2,615 for 1,323 in f05, 5,253 for 3,657 in f07 and
-4,118 for 3,598 in f08 and 4,156 for 3,595 in f09.
+2,646 buffers for 1,314 endpoints in f04, 2,615 for 1,323 in f05, 5,253 for 3,657 in f07,
+4,118 for 3,598 in f08, 4,156 for 3,595 in f09 and 4,066 for 3,603 in f10.
 
 Records: ``r01.rst`` (the first count, constant rows in the compressor trees), ``r02.rst`` (the
 first placement, the ``test_mode`` budget), ``r03.rst`` (the index unit at the wrong end),
@@ -274,10 +288,12 @@ tries of the planned clock tree c01 to t4, the index fence p02, the trunk wire r
 ``f07_cross_ratio.rst``), ``g31.rst`` (the clock tries g01 to g31 built from the latency budget,
 with the budget's output ``clock_budget.rst``), ``f08.rst`` (the first release run of the new
 trees, stopped at sign-off by a naming fault), ``f09.rst`` (the second, with
-``f09_routed.png``, ``f09_clock_tree.png`` and ``f09_cross_ratio.rst``). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
+``f09_cross_ratio.rst``, failed equivalence on the LMS table's clock pins), ``f10.rst`` (the release
+run of release 1.1, the current result, with ``f10_routed.png``, ``f10_clock_tree.png`` and
+``f10_cross_ratio.rst``). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
 
 The DRC check of ``signoff run`` runs the kit's deck on a sample of the die's windows (37 of 182
-in runs f02 to f09) and leaves out rules that stock blocks also break (16,564 markers in 17
-rules in f02, 35,664 in 16 rules in f05, 35,157 in 16 rules in f07, 35,084 in f08 and 35,088 in f09, read
+in runs f02 to f10) and leaves out rules that stock blocks also break (16,564 markers in 17
+rules in f02, 35,664 in 16 rules in f05, 35,157 in 16 rules in f07, 35,084 in f08, 35,088 in f09 and 35,172 in f10, read
 from its notes);
 "DRC check passes" above means that check's verdict, not a clean run of the deck on the whole die.
