@@ -311,6 +311,43 @@ foreach entry $::macro_clock_pins {
   }
   lappend placed [list $inst_name $pin $clock $fanin $fanin_mean clock_macro_${index}_net $candidate]
 }
+
+# register-file branches
+# the register-file pins of a quarter leave its quarter net for a trunk buffer of their own beside
+# the quarter buffer, because their wires to the north edge slowed the quarter net, and every
+# clk_dpd group on it, by 6 to 16 ps at SS (try h02)
+set branch_loads [dict create]
+set moved [dict create]
+foreach entry $placed {
+  set net_name [lindex $entry 5]
+  set driver [[[$block findNet $net_name] getFirstOutput] getInst]
+  set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  set feed [[[$input getNet] getFirstOutput] getInst]
+  if {[string match clocks/trunk_quarter_* [$feed getName]]} {
+    dict lappend branch_loads [$feed getName] $input
+    dict set moved $net_name [string map {trunk_quarter trunk_files} [[$input getNet] getName]]
+  }
+}
+dict for {quarter_name inputs} $branch_loads {
+  set quarter [$block findInst $quarter_name]
+  set name [string map {trunk_quarter trunk_files} $quarter_name]
+  set branch [odb::dbInst_create $block [$quarter getMaster] $name]
+  lassign [$quarter getLocation] x y
+  $branch setLocation $x [expr {$y + [um 1.08]}]
+  $branch setPlacementStatus PLACED
+  [$branch findITerm A] connect [[$quarter findITerm A] getNet]
+  set net [odb::dbNet_create $block [string map {/ _} $name]]
+  $net setSigType CLOCK
+  [$branch findITerm Y] connect $net
+  foreach input $inputs {
+    $input disconnect
+    $input connect $net
+  }
+  lappend macro_lines "  $name drives [llength $inputs] register-file clock pins beside $quarter_name"
+}
+set placed [lmap entry $placed {
+  expr {[dict exists $moved [lindex $entry 5]] ? [lreplace $entry 6 6 [dict get $moved [lindex $entry 5]]] : $entry}
+}]
 detailed_placement
 estimate_parasitics -placement
 
@@ -318,10 +355,8 @@ estimate_parasitics -placement
 # the latest group of each clock sets its insertion, so groups are only slowed, and never to the
 # latest group's mean. A group more than 65 ps ahead of the latest group of 50 registers or more
 # of its clock is brought towards 55 ps ahead, which keeps the skew under 80 ps with the spread
-# inside a group and leaves the mean as early as it can be. Then the groups of a clock whose mean
-# is more than 27 ps ahead of the latest mean are brought towards 27 ps ahead of it and no
-# nearer than 21, or 16 where the clock's mean would stay more than 27 ps ahead, because the
-# means must lie within 30 ps, even where that delays the latest group of that clock.
+# inside a group and leaves the mean as early as it can be. Then the clk_dpd groups are balanced
+# against the divided trees from their crossing paths (flow/clock_balance.tcl).
 proc group_mean {root} {
   set arrivals {}
   foreach name [dict get $::tree_nets $root] {
@@ -506,27 +541,43 @@ if {[dict size $targets] > 0} {
   lappend balance_lines {*}[lmap line [slow_groups $targets] {string cat "  skew " $line}]
 }
 
-set domain_means [dict create]
-foreach domain {clk_dpd clk_obs clk_cfg} {
-  dict set domain_means $domain [mean [flop_arrivals $domain]]
-}
-set latest_mean [tcl::mathfunc::max {*}[dict values $domain_means]]
-set targets [dict create]
-set floors [dict create]
-foreach domain {clk_dpd clk_obs clk_cfg} {
-  if {[dict get $domain_means $domain] >= $latest_mean - 27.0} {
-    continue
+# balance between the trees
+# release 1.1 slowed every clk_dpd group until the means of the trees lay within 27 ps; each
+# clk_dpd group is now slowed only where its crossing paths gain by it (flow/clock_balance.tcl).
+# CLOCK_BALANCE=skew leaves that step out and CLOCK_BALANCE=means takes release 1.1's step
+# instead, to time those candidates for the specification's table.
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+set rule [expr {[info exists ::env(CLOCK_BALANCE)] ? $::env(CLOCK_BALANCE) : "crossings"}]
+if {$rule eq "crossings"} {
+  lappend balance_lines {*}[balance_from_crossings $placed]
+} elseif {$rule eq "skew"} {
+  lappend balance_lines {*}[time_candidate $placed "skew balance only"]
+} elseif {$rule eq "means"} {
+  set domain_means [dict create]
+  foreach domain {clk_dpd clk_obs clk_cfg} {
+    dict set domain_means $domain [mean [flop_arrivals $domain]]
   }
-  dict set floors $domain [expr {$latest_mean - 27.0}]
-  lassign [domain_groups $domain] means latest
-  dict for {root group_mean} $means {
-    if {$group_mean < $latest_mean - 29.0} {
-      dict set targets $root [list [expr {$latest_mean - 27.0}] [expr {$latest_mean - 21.0}]]
+  set latest_mean [tcl::mathfunc::max {*}[dict values $domain_means]]
+  set targets [dict create]
+  set floors [dict create]
+  foreach domain {clk_dpd clk_obs clk_cfg} {
+    if {[dict get $domain_means $domain] >= $latest_mean - 27.0} {
+      continue
+    }
+    dict set floors $domain [expr {$latest_mean - 27.0}]
+    lassign [domain_groups $domain] means latest
+    dict for {root group_mean} $means {
+      if {$group_mean < $latest_mean - 29.0} {
+        dict set targets $root [list [expr {$latest_mean - 27.0}] [expr {$latest_mean - 21.0}]]
+      }
     }
   }
-}
-if {[dict size $targets] > 0} {
-  lappend balance_lines {*}[lmap line [slow_groups $targets $floors] {string cat "  means " $line}]
+  if {[dict size $targets] > 0} {
+    lappend balance_lines {*}[lmap line [slow_groups $targets $floors] {string cat "  means " $line}]
+  }
+  lappend balance_lines {*}[time_candidate $placed "means within 27 ps (release 1.1)"]
+} else {
+  utl::error FLW 978 "CLOCK_BALANCE is $rule, not crossings, skew or means."
 }
 foreach line $balance_lines {
   puts $line

@@ -19,7 +19,7 @@ endef
 .PHONY: checks-placed checks-routed \
   check-scan-placed check-four-state-placed check-slvt-placed check-floorplan-placed check-cross-ratio-placed \
   check-scan-routed check-four-state-routed check-clocks-routed check-clocks-routed-SS check-clocks-routed-FF \
-  check-slvt-routed check-floorplan-routed check-cross-ratio-routed
+  check-slvt-routed check-floorplan-routed check-cross-ratio-routed hold-buffers-routed
 
 # placed database
 # the clocks are ideal until the tree is built, so the clock report waits for the routed database
@@ -51,7 +51,7 @@ check-cross-ratio-placed:
 
 # routed database
 checks-routed: check-scan-routed check-four-state-routed check-clocks-routed check-slvt-routed \
-  check-floorplan-routed check-cross-ratio-routed
+  check-floorplan-routed check-cross-ratio-routed hold-buffers-routed
 
 check-scan-routed:
 	cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim $(ROUTED_NETLIST) $(CHECKS_DIR)/routed/scan_shift
@@ -68,6 +68,12 @@ check-clocks-routed-SS check-clocks-routed-FF: check-clocks-routed-%:
 
 check-slvt-routed:
 	$(call openroad_check,slvt_share.tcl,routed/slvt_share,ODB=$(ROUTED_ODB))
+
+# the session counts come from the variant's logs, and the route ECO sessions' edit lists from its
+# objects directory
+hold-buffers-routed:
+	$(call openroad_check,hold_buffers.tcl,routed/hold_buffers,\
+	  ODB=$(ROUTED_ODB) LOG_DIR=$(LOG_DIR) ECO_DIR=$(FLOW_WORK)/objects/asap7/bisha_dpd/$(FLOW_VARIANT))
 
 check-floorplan-routed:
 	$(call openroad_check,floorplan_figures.tcl,routed/floorplan_figures,\

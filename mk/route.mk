@@ -3,7 +3,7 @@ route_settings = $(shell sed -n '/^# $(1)$$/,/^$$/p' flow/config_route.mk)
 
 # the clock tree starts from the variant's placed database, which is built first if it is missing
 PLACED_HASH      := $(firstword $(shell cat $(RESULTS_DIR)/3_place.odb 2>/dev/null | sha256sum))
-CTS_HASH         := $(call hash,flow/cts_prepare.tcl flow/test_distribution.tcl flow/cts.tcl flow/electrical.tcl \
+CTS_HASH         := $(call hash,flow/cts_prepare.tcl flow/test_distribution.tcl flow/cts.tcl flow/clock_balance.tcl flow/electrical.tcl \
                       flow/hold.tcl flow/setup.tcl flow/parasitics.tcl,\
                       $(PLACED_HASH) $(call route_settings,clock tree))
 GLOBALROUTE_HASH := $(call hash,flow/route_report.tcl,$(CTS_HASH) $(call route_settings,routing))

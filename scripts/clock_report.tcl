@@ -43,6 +43,7 @@ sta::find_timing
 set arrivals [dict create clk_dpd {} clk_obs {} clk_cfg {}]
 set places [dict create clk_dpd {} clk_obs {} clk_cfg {}]
 set latest_sink [dict create clk_dpd {0 ""} clk_obs {0 ""} clk_cfg {0 ""}]
+set pin_arrival [dict create]
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
@@ -50,6 +51,7 @@ foreach pin [all_registers -clock_pins] {
   }
   lassign [$iterm getAvgXY] found x y
   set arrival [get_property $pin arrival_max_rise]
+  dict set pin_arrival [get_full_name $pin] $arrival
   foreach clock [lmap clock [get_property $pin clocks] {get_name $clock}] {
     dict lappend arrivals $clock $arrival
     dict lappend places $clock [list $x $y $arrival]
@@ -89,6 +91,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set clock [get_name [lindex [get_property $pin clocks] 0]]
     set arrival [get_property $pin arrival_max_rise]
+    dict set pin_arrival [get_full_name $pin] $arrival
     lappend macro_pins [list $name $iterm $clock $arrival]
     dict lappend macro_arrivals $clock $arrival
     if {$arrival > [lindex [dict get $latest_sink $clock] 0]} {
@@ -97,8 +100,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-set means {}
-foreach {clock insertion_limit} {clk_dpd 350 clk_obs 420 clk_cfg 420} {
+foreach {clock insertion_limit} {clk_dpd 340 clk_obs 410 clk_cfg 410} {
   set times [dict get $arrivals $clock]
   if {[llength $times] == 0} {
     puts "FAIL $clock reaches no flop"
@@ -108,7 +110,6 @@ foreach {clock insertion_limit} {clk_dpd 350 clk_obs 420 clk_cfg 420} {
   set latest [tcl::mathfunc::max {*}$times]
   set skew [expr {$latest - [tcl::mathfunc::min {*}$times]}]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  dict set means $clock $mean
 
   # insertion counts the register-file pins too, skew and mean the flops only
   lassign [dict get $latest_sink $clock] insertion last
@@ -123,11 +124,64 @@ foreach {clock insertion_limit} {clk_dpd 350 clk_obs 420 clk_cfg 420} {
   }
 }
 
-# balance between trees
-if {[dict size $means] == 3} {
-  set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
-  set text [format "mean arrivals of the three trees within %.1f (limit 30)" $spread]
-  if {$spread <= 30.0} {
+# clock-gate pins, which end the gating checks of crossing enables
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if {[$iterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach candidate [get_pins -of_objects [get_nets [[$iterm getNet] getName]]] {
+    if {[sta::sta_to_db_pin $candidate] eq $iterm} {
+      dict set pin_arrival [get_full_name $candidate] [get_property $candidate arrival_max_rise]
+    }
+  }
+}
+
+# tree offset on crossing paths
+# the logic budgets of the clock pairs take each crossing's worst setup path with its launch clock
+# at most this much later than its capture clock, at the late arrivals that insertion counts
+set offset_limits {
+  clk_dpd>clk_obs 20 clk_dpd>clk_cfg 20 clk_obs>clk_dpd 80 clk_obs>clk_cfg 40
+  clk_cfg>clk_dpd 60 clk_cfg>clk_obs 140
+}
+dict for {pair limit} $offset_limits {
+  lassign [split $pair >] launch capture
+  set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
+    -group_path_count 1000000 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    puts "FAIL no timed path from $launch to $capture"
+    incr failures
+    continue
+  }
+  # arrivals are read before the path search, because openroad crashes on one read after it
+  set largest -1e9
+  set worst ""
+  set missing {}
+  foreach path $paths {
+    set pins [[$path path] pins]
+    set start [get_full_name [lindex $pins [expr {[lsearch -exact $pins [get_property $path startpoint]] + 1}]]]
+    set end [get_full_name [[$path target_clk_path] pin]]
+    if {![dict exists $pin_arrival $start] || ![dict exists $pin_arrival $end]} {
+      lappend missing "$start to $end"
+      continue
+    }
+    set offset [expr {[dict get $pin_arrival $start] - [dict get $pin_arrival $end]}]
+    if {$offset > $largest} {
+      set largest $offset
+      set worst "$start to $end"
+    }
+  }
+  if {[llength $missing] > 0} {
+    puts "FAIL $launch to $capture: no clock arrival at [llength $missing] crossing paths, such as [lindex $missing 0]"
+    incr failures
+    continue
+  }
+  set text [format "%s to %s: launch clock at most %.1f after the capture clock on %d crossing endpoints, at %s (limit %d)" \
+    $launch $capture $largest [llength $paths] $worst $limit]
+  if {$largest <= $limit} {
     puts "PASS $text"
   } else {
     puts "FAIL $text"
