@@ -559,3 +559,114 @@ At edge *A* + 4 the staging copy equals the register file's compander sampled at
 *A*, because the staging writes at *A* - 4 to *A* + 3 carry the samples of *A* - 5
 to *A* + 2, one per word, and the register file is written neither at *A* - 4 nor
 at *A*.
+
+Release 1.2 clock plan
+----------------------
+
+Release 1.2 replaces the balance of release 1.1, which slowed every ``clk_dpd``
+group until the mean arrivals of the three trees lay within 27 ps, by a choice per
+group from the crossing paths, and moves the register-file clock pins of each
+quarter to a trunk buffer of their own (specification, *Clocking*, *Clock pairs*,
+*Ports*, *Clock trees*). The changed sections were reviewed against the requirements
+alone, in one reading, before the first full run. Rows 39 to 46 give the findings and
+the fix now in the specification or the flow. Run f11 is the release run of release 1.2, and the
+tries h02 to h05 are recorded in ``runs/h04.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 39
+     - The rule had no outcome for a group that no cell keeps within the 334 ps
+       ceiling, and the chosen balance met it by 0.5 ps on one placement. The
+       ceiling was stated as 334 ps where 340 - 1.2 - 4.4 gives 334.4 ps.
+     - high
+     - Such a group takes its earliest cell and the tree report names it. The
+       ceiling is given as 334.4 ps rounded down. The specification states that
+       the placement is the same database in f07 to f10 and in the release run, so
+       the candidates and the release run time one placement, and the routed clock
+       report at 340 ps stays the gate.
+     - tree report and clock report of f11
+   * - 40
+     - The tree offset bounds are upper bounds at late arrivals taken from SS, so
+       the clock report would not see hold drift on a crossing at FF after routing
+       (``clk_obs`` moved 6.5 ps more than ``clk_dpd`` with routing in f08).
+     - high
+     - The specification states that the bounds protect the setup budgets only and
+       that crossing hold is judged by slack: the cross-ratio table gives the worst
+       hold of every ordered pair at SS and FF on the routed block, and the route
+       ECO repairs hold on extracted wires at both corners.
+     - cross-ratio table and sign-off hold of f11
+   * - 41
+     - The choice counted crossing endpoints under the margin only. The candidate
+       table had no crossing setup, the skew-step candidate with the register-file
+       branches had no hold repair, and skew and port spread were measured but not
+       held.
+     - high
+     - The candidate table gives the least crossing setup at SS and hold at FF
+       before repair for each candidate, and the hold buffers of the skew-step
+       candidate with branches (try h05). The choice is undone if the final
+       combination puts a domain's skew over 80 ps or the ``clk_dpd`` port
+       registers more than 30 ps from their mean at SS or FF. The count of crossing
+       endpoints stays the objective, and the specification states that every group
+       then took its earliest cell.
+     - candidate table (h02 to h05), tree report of f11
+   * - 42
+     - Nothing held the ``clk_dpd`` port registers near their mean once the means
+       step was gone.
+     - medium
+     - The undo above holds them within 30 ps at SS and FF. Sign-off checks every
+       port register within 5% of its clock's period of the mean.
+     - tree report and sign-off port skew of f11
+   * - 43
+     - The register-file pin buffers are chosen before the move to the branch
+       buffers and before the balance, which both move the leads. Endpoints at
+       register-file pins on the ``clk_dpd`` side are charged to no group.
+     - medium
+     - The tree report measures every lead at SS and FF after the move and the
+       balance (try h04: 51.9 to 82.6 ps at SS, 22.6 to 42.8 ps at FF), and the
+       clock report checks them on the routed block. The specification states that
+       those endpoints are counted but not charged. Skew counts the flops only, as
+       row 7 (useful skew at the macros) set out.
+     - clock report of f11
+   * - 44
+     - Shift mode lies outside the census, and a chain link from a ``clk_dpd`` flop
+       to a divided flop would be a hold path with a late capture clock.
+     - medium
+     - Each chain holds the registers of one domain, which the floorplan check
+       enforces, so no shift hop crosses trees and no lock-up latch is needed. The
+       flow leaves ``scan_en`` free, so shift hops are repaired with the functional
+       clocks, and sign-off times shift hold at SS, TT and FF.
+     - sign-off shift hold and scan shift simulation of f11
+   * - 45
+     - Endpoints between ``clk_obs`` and ``clk_cfg`` have no group to be charged to,
+       unit gates were not named as candidates, the groups might have been timed
+       one at a time, and paths into clock-gate enables have no bound of their own.
+     - medium
+     - The specification states that the unit gates are groups, that every group
+       takes each cell at once and the final combination is timed again, and that
+       the ``clk_obs``-``clk_cfg`` endpoints are counted only. The clock report's
+       bounds take the gating checks too, which set the ``clk_cfg`` to ``clk_obs``
+       bound.
+     - clock report of f11
+   * - 46
+     - The latency budget described the release 1.1 tree, applied the ``clk_dpd``
+       routing move to every clock, did not reconcile with the whole-path insertion,
+       and said the balance could use the room up to the ceiling while its allowance
+       was 0.
+     - medium
+     - The budget takes each clock's own routing move, shows the whole-path
+       insertion beside the segments, measures the release 1.2 tree (try h04) and
+       the routed database of f11, and states the allowance as what remains below
+       the ceiling.
+     - ``runs/clock_budget.rst`` with f11
+
+The lesser remarks were taken into the text: the two timed states of try h04 are
+now two tries (h05 for the skew step alone), the bounds lie 20 to 32 ps above the
+tree-stage offsets, the offset between the trees is given from try h04, and the
+skew of each candidate is given at SS and FF in the tree report.

@@ -358,18 +358,20 @@ copy of its divider gate.
        a group, or a net of its tree), measured at SS and FF, that brings its lead
        nearest to the middle of the window of section *Clock trees*. A pin on
        ``clk_obs`` or ``clk_cfg`` itself gets a divider copy of its own beside it
-       instead, clocked from a net of the ``clk_dpd`` trees.
+       instead, clocked from a net of the ``clk_dpd`` trees. The pins that end on a
+       quarter net then move to a ``BUFx16f`` of their own beside the quarter buffer,
+       fed from the same middle net (``clocks/trunk_files_*``), because their wires to
+       the north edge slowed the quarter net, and every ``clk_dpd`` group on it, by 6
+       to 16 ps at SS (try h02).
    * - balance
      - Groups are only slowed. A group buffer drives only the root buffer beside it,
        so it can be made any buffer or delay cell (``BUFx12f`` to ``BUFx2``,
        ``HB1xp67`` to ``HB4xp67``), and a unit gate gets such a cell ahead of its
        clock pin. A group more than 65 ps ahead of the latest group of 50 registers or
        more of its clock is brought towards 55 ps ahead, and no nearer than 10 ps,
-       which keeps the skew under 80 ps. Then the groups of a clock whose mean is more
-       than 27 ps ahead of the latest mean are brought towards 27 ps ahead of it, no
-       nearer than 21 ps, and the groups whose next cell ends earliest take it, up to
-       16 ps ahead, until the clock's mean is within 27 ps, so that the means stay
-       within 30 ps.
+       which keeps the skew under 80 ps. Then each ``clk_dpd`` group takes the cell
+       that leaves the fewest crossing endpoints under the hold repair margin, as
+       section *Clock trees* derives (``flow/clock_balance.tcl``).
    * - electrical
      - Slew and capacitance are repaired once more after the tree, in a session of
        its own ahead of hold repair (``flow/electrical.tcl``).
@@ -377,9 +379,11 @@ copy of its divider gate.
 Compared with a divided tree that starts at one gate at the root, the copies at the
 groups keep the divided trees short and let the enables run along the strip as data.
 A register behind a divider copy and a unit gate still sees two clock gates that a
-``clk_dpd`` register in a group does not, about 50 ps at SS, and that difference sets
-the smallest ``clk_dpd`` insertion that keeps the means within 30 ps (section
-*Clock trees*).
+``clk_dpd`` register in a group does not, while a ``clk_dpd`` register passes one
+trunk buffer, a group buffer and a root buffer more. The divided registers therefore
+arrive later, in try h04 by 44 ps on the means and 62 ps on the latest register of
+``clk_obs`` at SS. The crossing paths take that offset, and section *Clock pairs*
+budgets it.
 
 .. list-table::
    :header-rows: 1
@@ -707,77 +711,103 @@ Clock pairs
 
 A ``clk_obs`` or ``clk_cfg`` edge is also a ``clk_dpd`` edge. A path into or out of
 the ``clk_dpd`` domain therefore has one ``clk_dpd`` period. The uncertainty of the
-capturing clock applies, and the difference between the mean arrivals of the
-trees (at most 30 ps) comes off each crossing. The table gives the logic and
-wire budget with the same flop, setup and derate terms as the stage budget.
+capturing clock applies, and the tree offset comes off each crossing. The tree offset
+is how much later the launching register's clock may arrive than the capturing
+register's clock, at the late arrivals that insertion counts. A divided register
+passes two clock gates that a ``clk_dpd`` register does not, so launches from the
+divided trees come late. The bounds below lie 20 to 32 ps above the largest offset
+of the chosen balance at the tree stage (try h04, SS), and the clock report checks
+them on the routed block at SS and FF (``scripts/clock_report.tcl``). The bounds
+protect the setup budgets only. Hold on a crossing is judged by its slack, which the
+cross-ratio table gives for every ordered pair at SS and FF on the routed block, and
+which the route ECO repairs on extracted wires at both corners. A path into a
+clock gate's enable ends at the gate's clock pin, up to about 100 ps ahead of its
+registers, which sets the ``clk_cfg`` to ``clk_obs`` bound (the LMS engine's unit
+gate). The table gives the logic and wire budget with the same flop, setup and
+derate terms as the stage budget.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 20 20 20
+   :widths: 22 16 16 16 16 14
 
    * - launch to capture
      - window (ps)
      - uncertainty (ps)
-     - tree offset (ps)
+     - tree offset, h04 (ps)
+     - tree offset bound (ps)
      - logic (ps)
    * - clk_dpd to clk_dpd
      - 813.8
      - 25
+     -
      - 0
      - 607
    * - clk_dpd to clk_obs
      - 813.8
      - 50
-     - 30
-     - 554
+     - -4.0
+     - 20
+     - 564
    * - clk_dpd to clk_cfg
      - 813.8
      - 100
-     - 30
-     - 507
+     - -12.2
+     - 20
+     - 517
    * - clk_obs to clk_dpd
      - 813.8
      - 25
-     - 30
-     - 578
+     - 57.5
+     - 80
+     - 528
    * - clk_obs to clk_obs
      - 1627.6
      - 50
+     -
      - 0
      - 1358
    * - clk_obs to clk_cfg
      - 1627.6
      - 100
-     - 30
-     - 1282
+     - 13.3
+     - 40
+     - 1272
    * - clk_cfg to clk_dpd
      - 813.8
      - 25
-     - 30
-     - 578
+     - 34.0
+     - 60
+     - 548
    * - clk_cfg to clk_obs
      - 1627.6
      - 50
-     - 30
-     - 1329
+     - 113.7
+     - 140
+     - 1219
    * - clk_cfg to clk_cfg
      - 3255.2
      - 100
+     -
      - 0
      - 2860
 
-Hold on a crossing is checked on the same edge. It needs the 10 ps hold
-uncertainty, the tree offset and the hold time of the capturing flop, about 45 ps
-in all, against 48 ps of clock-to-output of an LVT scan flop at FF. Few crossing
-paths will need hold buffers.
+Within a domain the skew of up to 80 ps takes the place of the offset, on paths
+between distant flops (section *Reset*). Hold on a crossing is checked on the same
+edge, and the repair margin of 15 ps counts from the timer's slack, which already
+holds the 10 ps hold uncertainty. With the chosen balance, 47 crossing endpoints lie
+under that margin before repair at FF and none at SS, all of them ``clk_obs`` to
+``clk_dpd`` (section *Clock trees*).
 
 Ports
 ~~~~~
 
-Port budgets count from the mean clock arrival at the port registers, which must
-lie within 30 ps of that mean. The inside budget below is what remains for the
-input buffer and wire, or for the wire and output buffer after clock-to-output,
-once the uncertainty, the setup, the 30 ps spread and the 5% derate are taken.
+Port budgets count from the mean clock arrival at the registers of the clock. Each
+port register must lie within 5% of its clock's period of that mean (40.7 ps on
+``clk_dpd``, 81.4 ps on ``clk_obs``, 162.8 ps on ``clk_cfg``), which sign-off checks,
+and the balance keeps the ``clk_dpd`` port registers within 30 ps. The inside budget
+below is what remains for the input buffer and wire, or for the wire and output
+buffer after clock-to-output, once the uncertainty, the setup, that spread (30 ps on
+``clk_dpd``, the full 5% on the divided clocks) and the 5% derate are taken.
 
 .. list-table::
    :header-rows: 1
@@ -802,15 +832,15 @@ once the uncertainty, the setup, the 30 ps spread and the 5% derate are taken.
    * - ``fb_*``
      - clk_obs
      - input 815
-     - 671
+     - 620
    * - ``pkt_*`` inputs
      - clk_cfg
      - input 1,790
-     - 1,245
+     - 1,112
    * - ``pkt_*`` outputs
      - clk_cfg
      - output 1,790
-     - 1,178
+     - 1,045
    * - ``scan_in``, ``scan_out``
      - scan_clk
      - 4,000 in shift mode
@@ -831,19 +861,23 @@ Clock trees
    * - target
      - value
    * - insertion delay, ``clk_dpd``
-     - at most 350 ps
+     - at most 340 ps
    * - insertion delay, ``clk_obs`` and ``clk_cfg``
-     - at most 420 ps
+     - at most 410 ps
    * - skew within a domain
      - at most 80 ps
-   * - mean arrivals of the three trees
-     - within 30 ps of each other
+   * - tree offset on crossing paths
+     - within the bounds of section *Clock pairs*
    * - port registers of one clock
-     - within 30 ps of its mean arrival
+     - ``clk_dpd`` within 30 ps of its mean arrival, the divided clocks within 5% of
+       their period
    * - register-file clock pin lead, SS and FF
      - 10 to 150 ps
 
-Insertion delay counts every sink of a clock, the register-file clock pins
+The requirement allows 350 ps of insertion on ``clk_dpd`` and 420 ps on the divided
+clocks. The targets leave 10 ps of that, because the routed ``clk_dpd`` insertion of
+three runs with one flow spread over 4.4 ps (348.4, 346.6 and 351.0 ps in f08, f09
+and f10). Insertion delay counts every sink of a clock, the register-file clock pins
 included, at SS with the 5% late derate. Skew and the mean arrival count the flops
 only. The lead of a register-file clock pin is the mean late arrival of the flops
 of its clock within 30 um of the pin less the late arrival of the pin, at the
@@ -924,103 +958,284 @@ Each pin's buffer is chosen in the tree stage from its arrivals at both corners:
 the candidate whose worse distance from the middle of the window, in half widths,
 is least, so that a figure of 1 or less lies inside it at both corners.
 
-Latency budget
-~~~~~~~~~~~~~~
+Balance between the trees
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budget below takes each cell's delay from the SS Liberty at its load and input
-slew, and each wire's as an Elmore delay with the M5 resistance and capacitance of
-the kit's set-up, all with the 5% late derate (``scripts/clock_budget.py``, whose
-full output is ``runs/clock_budget.rst``). It follows the latest register of each
-clock through the tree of section *Clocking*. The measured figures come from
-``scripts/clock_segments.tcl`` on the routed database of the release run.
+The trees are balanced in two steps. The first slows the early groups of each
+domain to cut its own skew (section *Clocking*). The second decides, for each
+``clk_dpd`` group, whether a delay cell ahead of it pays for itself on the crossing
+paths. Release 1.1 slowed every ``clk_dpd`` group instead until the mean arrivals of
+the three trees lay within 27 ps, from a planning figure of 30 ps that no path
+derived. It cost about 20 ps of ``clk_dpd`` insertion, and the registers of a group
+do not move with the mean: undoing the step in run f09 moved the earliest ``clk_dpd``
+register by 52 ps while the mean moved 19, so a window on the means bounds no
+crossing path.
+
+The rule is applied at the tree stage, with both corners loaded and placement
+parasitics (``flow/clock_balance.tcl``). Every ``clk_dpd`` group is timed with each
+delay cell of the balance in turn, and with none. At SS and at FF, the endpoints whose
+hold slack before repair lies under the repair margin of 15 ps are found for every
+ordered pair of functional clocks, and each crossing endpoint is charged to the
+``clk_dpd`` group on its path: the launching group where ``clk_dpd`` launches, the
+capturing group otherwise. The groups are the group buffers and the ``clk_dpd`` unit
+gates, each of which takes its delay cell ahead of its clock pin. Every group takes
+each cell at the same time, so the groups on one quarter net load it together, and
+the final combination is timed again as a whole. Endpoints between ``clk_obs`` and
+``clk_cfg``, and those whose ``clk_dpd`` side is a register-file pin, are counted
+but charged to no group.
+Slacks are read as the timer gives them, with the 10 ps hold uncertainty in them.
+Each group then keeps the cell with the fewest charged endpoints whose latest
+register stays within the tree-stage ceiling of 334 ps, and the earliest such cell
+among equals. A group that no cell keeps within the ceiling takes the earliest cell,
+and the tree report names it. The ceiling is the 340 ps target less the largest move
+from the tree report's figure to the routed clock report in runs f08 to f10 (+1.2 ps,
+f10) and the 4.4 ps spread between those runs (334.4 ps, rounded down). The choice is undone, leaving the skew step alone, if the
+final combination puts any domain's skew over 80 ps or the ``clk_dpd`` port registers
+more than 30 ps from their mean, at SS or at FF. The same census gives each
+candidate's skew per domain and the spread of each clock's port registers about its
+mean at both corners. The placement stage takes the same inputs as in runs f07 to
+f10, and its database is the same, so every candidate below and the release run
+time one placement.
+
+Slowing a ``clk_dpd`` group helps a path from it into a divided register and hurts a
+path from a divided register into it. Before repair, every crossing endpoint under
+the margin in the candidates below was a launch from ``clk_obs`` or ``clk_cfg`` into
+``clk_dpd``, so no group gains from a delay cell, and each keeps the earliest cell. At most group buffers that is a ``BUFx6f``, which drives the one
+root buffer beside it faster than the ``BUFx12f`` that the plan placed.
+
+The candidates below were timed on the placement of run f10 (tree stage, SS and FF,
+placement parasitics). The hold buffers are those that the tree stage's repair
+inserted for the candidate, at FF and then at SS.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 13 13 13 13 13
+   :widths: 24 6 16 12 12 10 10 10
+
+   * - candidate
+     - try
+     - ``clk_dpd`` insertion / skew / mean, SS (ps)
+     - crossing endpoints under 15 ps, SS / FF
+     - all endpoints under 15 ps, SS / FF
+     - least crossing setup, SS (ps)
+     - least crossing hold, FF (ps)
+     - hold buffers
+   * - means within 27 ps (release 1.1)
+     - h03
+     - 349.8 / 23.0 / 339.9
+     - 4 / 148
+     - 260 / 3,465
+     - 102.7
+     - -10.4
+     - 4,066
+   * - skew step only
+     - h02
+     - 337.9 / 55.1 / 326.3
+     - 0 / 109
+     - 244 / 3,407
+     - 110.3
+     - -4.9
+     - 4,107
+   * - skew step, register-file branches
+     - h05
+     - 333.6 / 54.0 / 323.6
+     - 0 / 56
+     - 243 / 3,354
+     - 105.6
+     - -1.3
+     - 4,031
+   * - crossing choice, register-file branches (chosen)
+     - h04
+     - 333.5 / 55.7 / 321.8
+     - 0 / 47
+     - 244 / 3,344
+     - 106.6
+     - -1.3
+     - 4,024
+
+The crossing setup and hold columns are the worst slack over the six ordered pairs of
+different clocks before repair, from ``scripts/cross_ratio_slack.tcl`` on each try's
+tree-stage database with one corner loaded. The least setup is ``clk_dpd`` to
+``clk_obs`` in every try, and the least hold ``clk_obs`` to ``clk_dpd``.
+
+The chosen balance meets the ceiling with 0.5 ps to spare and saves 7 hold buffers
+against the skew step alone with the same branches (h05). Its divided trees are
+those of release 1.1 (395.7 ps of ``clk_obs`` insertion and 67.1 ps of skew at SS),
+and its port registers lie within 8.4 ps of the ``clk_dpd`` mean, 35.5 ps of the
+``clk_obs`` mean and 41.4 ps of the ``clk_cfg`` mean at SS. Most of the hold buffers sit on
+scan hops inside one domain (3,449 of the 4,024 in h04, by ``scripts/hold_buffers.tcl``),
+so the balance moves their count by 1% only.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The budget follows the latest register of each clock through the tree of section
+*Clocking*, on try h04, the release 1.2 tree on the placement of run f10 (tree stage,
+SS, placement parasitics, the database after the balance and before repair). The
+timer gives each segment its delay on the path to that register. The trunk and the
+group cell and root buffer of ``clk_dpd`` are h04's, because the release 1.2 tree
+changed them. Every other segment takes the largest figure that runs f08, f09 and
+f10 gave at the tree stage on the same register. For the divided clocks that register
+is the latest in those runs too, and for ``clk_dpd`` it is
+``dpd_path/shadow/held_bypass``, below ``clocks_group_1_dpd_1`` and
+``clocks/trunk_quarter_1``. The segments are timed by ``scripts/clock_segments.tcl``,
+collected in ``runs/clock_segments.csv`` by ``scripts/clock_segments_csv.py``, and
+summed by ``scripts/clock_budget.py``, whose output ``runs/clock_budget.rst`` lists
+the figures of every run and the release 1.1 budget. An Elmore model with the kit's
+M5 resistance read the long trunk nets 35 to 55 ps slower than the timer, so the
+budget takes the timer's figures instead.
+
+The whole clock is the timer's latest arrival over every sink of the clock on the
+same database, register-file clock pins included. The tree-stage total is the larger
+of the segment sum and h04's whole clock. The balance allowance is what is left
+between the tree-stage total and the ceiling of 334 ps of section *Balance between
+the trees*, and it is 0 when the total reaches the ceiling. The routing allowance of
+each clock is the largest of its own three moves of whole-clock insertion from the
+tree stage to the routed database in runs f08, f09 and f10 (``clk_dpd`` -3.2, -4.2
+and +0.2 ps, ``clk_obs`` -9.7, -5.7 and -0.1 ps, ``clk_cfg`` -2.3, -0.5 and
+-1.3 ps). The ``clk_dpd`` moves of -2.9, -3.2 and +1.2 ps that the earlier budget
+used compare the balanced line of the tree report (``cts_clocks.txt``), which reads
+0.3 to 1.0 ps below the timer on the saved database, with the routed clock report,
+so the budget does not use them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 10 10 10
 
    * - segment (ps)
      - ``clk_dpd`` budget
-     - ``clk_dpd`` tree stage
-     - ``clk_dpd`` routed
+     - ``clk_dpd`` h04
      - ``clk_obs`` budget
-     - ``clk_obs`` tree stage
-     - ``clk_obs`` routed
+     - ``clk_obs`` h04
+     - ``clk_cfg`` budget
+     - ``clk_cfg`` h04
    * - port and root mux
-     - 63.0
      - 61.9
-     - 61.7
-     - 63.0
+     - 61.3
      - 61.9
-     - 61.7
+     - 61.3
+     - 61.9
+     - 61.3
    * - trunk
-     - 200.0
-     - 166.0
-     - 143.6
-     - 149.8
+     - 146.2
+     - 146.2
      - 125.5
-     - 120.6
+     - 125.3
+     - 125.4
+     - 125.2
    * - divider copy
      -
      -
-     -
-     - 75.4
      - 74.5
-     - 72.9
+     - 74.5
+     - 47.8
+     - 47.8
    * - unit gate
      -
      -
-     -
-     - 30.6
      - 31.7
-     - 32.0
+     - 31.7
+     - 27.3
+     - 27.3
    * - group cell and root buffer
-     - 57.2
-     - 73.6
-     - 65.4
-     - 34.1
+     - 51.9
+     - 51.9
      - 30.8
-     - 28.9
+     - 30.8
+     - 28.6
+     - 28.6
    * - local tree
-     - 64.7
-     - 50.0
-     - 77.6
-     - 64.8
+     - 74.0
+     - 74.0
      - 71.4
-     - 69.8
+     - 71.4
+     - 67.0
+     - 67.0
+   * - segment sum
+     - 334.0
+     - 333.4
+     - 395.8
+     - 395.0
+     - 358.0
+     - 357.2
+   * - whole clock
+     -
+     - 333.4
+     -
+     - 394.9
+     -
+     - 357.2
+   * - whole clock less segment sum
+     - -0.6
+     -
+     - -0.9
+     -
+     - -0.8
+     -
+   * - tree-stage total
+     - 334.0
+     -
+     - 395.8
+     -
+     - 358.0
+     -
+   * - balance allowance
+     - 0.0
+     -
+     -
+     -
+     -
+     -
    * - routing allowance
-     - 8.0
+     - +0.2
      -
+     - -0.1
      -
-     - 8.0
+     - -0.5
      -
+   * - total
+     - 334.2
      -
-   * - insertion
-     - 392.9
-     - 351.6
-     - 348.4
-     - 425.7
      - 395.7
-     - 386.0
-   * - limit
-     - 350
-     - 350
-     - 350
-     - 420
-     - 420
-     - 420
+     -
+     - 357.5
+     -
+   * - target
+     - 340
+     -
+     - 410
+     -
+     - 410
+     -
 
-The measured columns are run f08's tree stage (placement parasitics) and its routed
-database (extracted), each for the latest register of the clock, which need not be
-the same register in both. The ``clk_dpd`` group figures include the delay that the
-balance adds to bring the means within 30 ps. The budget does not close: its
-Elmore wire delays with the M5 resistance read the long trunk nets 35 to 55 ps
-slower than the timer does on the placed or routed database, which routes them on
-M5 and M6.
+Every budget closes below its target, ``clk_dpd`` by 5.8 ps, ``clk_obs`` by 14.3 ps
+and ``clk_cfg`` by 52.5 ps. The ``clk_dpd`` tree-stage total equals the ceiling of
+334 ps, so the balance allowance is 0 and the balance can slow no group on this path
+further. The segment sums lie 0.6 to 0.9 ps above h04's whole clock because f08's
+port and root mux (61.9 ps) and its divided trunk are slower than h04's, and h04's
+tree report gives 333.5 ps for ``clk_dpd``. Routing made the divided clocks earlier
+in every run, so their routing allowance is negative and is taken as it stands.
 
-The divided registers pass two clock gates that a ``clk_dpd`` register does not,
-and the means of the three trees must lie within 30 ps, so the ``clk_dpd`` trees
-can come no earlier than the divided mean less 30 ps. The divided branches of the
-trunk exist to bring that mean down.
+On the ``clk_dpd`` path, h04's trunk takes 146.2 ps against 143.7 ps in f09 and f10.
+The quarter net is 0.6 ps faster without the register-file pins, but the middle net
+now also drives ``clocks/trunk_files_0`` and ``clocks/trunk_files_1`` and is 3.0 ps
+slower. The group's
+``BUFx6f_ASAP7_75t_L`` and root buffer take 51.9 ps, against 53.4 to 53.8 ps for
+release 1.1's group less its means delay. The divided trees are those of release 1.1,
+and h04 times them exactly as f10 does.
+
+Release 1.1's budget on the same basis followed the latest registers of f08, f09 and
+f10 and left out the delay of the means step (16.1 ps on ``clocks_group_2_dpd``). Its
+``clk_dpd`` segments summed to 335.4 ps, but copies of the tree-stage databases with
+the step undone read 337.7 ps in f08 and 337.3 ps in f09 and f10. The
+``BUFx12f_ASAP7_75t_L`` group buffers load the quarter nets more than the means step's
+cells do, and in f09 and f10 the latest register then lies in
+``clocks_group_1_dpd_2``. Its tree-stage total was therefore 337.7 ps, 3.7 ps over the
+ceiling with no balance allowance, and 337.9 ps with the routing allowance, 2.1 ps
+below the target.
+
+No routed database of release 1.2 has been timed yet. The release run's routed
+figures are added to ``runs/clock_budget.rst`` as a column beside each segment's
+budget, on the path to the latest register of its routed database.
 
 Electrical repair by stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

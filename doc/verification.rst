@@ -275,8 +275,10 @@ runs each corner as a target of its own, so both run when one fails.
    * - ``scripts/clock_report.tcl``
      - late arrival of the rising edge at every flop and register-file clock pin of
        each functional clock, one corner per session
-     - insertion delay over every sink 350 ps (``clk_dpd``) and 420 ps (``clk_obs``,
-       ``clk_cfg``) at SS, skew over the flops 80 ps, mean arrivals within 30 ps, each
+     - insertion delay over every sink 340 ps (``clk_dpd``) and 410 ps (``clk_obs``,
+       ``clk_cfg``), skew over the flops 80 ps, on the worst setup path of every
+       crossing endpoint the launch clock later than the capture clock by no more than
+       the tree offset bound of its clock pair (specification, *Clock pairs*), each
        register-file pin 10 to 150 ps ahead of the flops of its clock within 30 um
    * - ``scripts/slvt_share.tcl``
      - SLVT cells among the standard cells that have a signal pin
@@ -462,6 +464,13 @@ Each script was run once on a bad input, kept in ``build/checks``.
      - routed netlist of run f08, which declared ten names as both a net and a cell
      - FAIL, the netlist does not compile (``scan_en_feed_0 has already been
        declared``)
+   * - ``clock_report.tcl``
+     - tree-stage database of try h04 with the two divided trunk buffers swapped to
+       ``HB4xp67``, at SS with parasitics estimated from placement
+     - FAIL on the ``clk_obs`` to ``clk_dpd`` (370.1 ps against 80), ``clk_cfg`` to
+       ``clk_dpd`` (346.4 against 60) and ``clk_cfg`` to ``clk_obs`` (291.4 against
+       140) tree offsets, and on the divided insertion and skew; the unchanged database
+       passes every line
    * - ``clock_report.tcl``
      - placed database
      - FAIL, ``no clock tree``

@@ -1,316 +1,301 @@
 #!/usr/bin/env python3
-import bisect
-import gzip
-import math
+import csv
 import os
-import re
-import sys
+import textwrap
 
-PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-LIBRARIES = [
-    "asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
-    "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
-    "asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz",
-    "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
-]
+SEGMENTS_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "runs", "clock_segments.csv")
 
-LATE_DERATE = 1.05
-INSERTION_LIMITS = {"clk_dpd": 350.0, "clk_obs": 420.0, "clk_cfg": 420.0}
+TARGETS = {"clk_dpd": 340.0, "clk_obs": 410.0, "clk_cfg": 410.0}
 
-# routing adds this much to every tree between the tree stage and the routed database (run f07)
-ROUTING_ALLOWANCE = 8.0
+# the balance may slow a clk_dpd group only while its latest register stays below this at the tree stage
+BALANCE_CEILING = 334.0
 
-# planned stages towards the latest register of each clock
-# Each cell drives a net on which the latest register's branch is a path of path_um, with its next
-# cell at the end. The other loads, their pins and the wire off the path (net_um less path_um) hang
-# at side_um along the path. A cell that sits at the middle of its loads has half of them behind it,
-# off the path, so the rest of its net is taken at a quarter of the path. The port's 10 fF comes
-# from the environment constraints.
-STAGES = {
-    "port and root mux": [
-        # cell, input pin, output pin, layer, path_um, net_um, side_um, next cell and pin, other pins, extra fF
-        ("BUFx4_ASAP7_75t_R", "A", "Y", "M5", 8, 8, 0, ("AO21x2_ASAP7_75t_L", "A1"), [], 10.0),
-        ("AO21x2_ASAP7_75t_L", "A1", "Y", "M5", 10, 10, 0, ("BUFx16f_ASAP7_75t_L", "A"), [], 0.0),
-    ],
-    "trunk": [
-        # the root drives the two halves' middle and divided buffers, the latest at the middle
-        ("BUFx16f_ASAP7_75t_L", "A", "Y", "M5", 141, 145, 100,
-         ("BUFx16f_ASAP7_75t_L", "A"), [("BUFx16f_ASAP7_75t_L", "A")] * 3, 0.0),
-        ("BUFx16f_ASAP7_75t_L", "A", "Y", "M5", 32, 64, 16,
-         ("BUFx16f_ASAP7_75t_L", "A"), [("BUFx16f_ASAP7_75t_L", "A")], 0.0),
-    ],
-    "divided trunk": [
-        ("BUFx16f_ASAP7_75t_L", "A", "Y", "M5", 141, 145, 100,
-         ("BUFx16f_ASAP7_75t_L", "A"), [("BUFx16f_ASAP7_75t_L", "A")] * 3, 0.0),
-        # the divided branch drives the copies of its half, which stand together beside it
-        ("BUFx16f_ASAP7_75t_L", "A", "Y", "M5", 5, 30, 2,
-         ("ICGx4_ASAP7_75t_L", "CLK"), [("ICGx4_ASAP7_75t_L", "CLK")] * 15, 0.0),
-    ],
-    "group root": [
-        # the group buffer drives the tree builder's root buffer beside it
-        ("BUFx12f_ASAP7_75t_L", "A", "Y", "M5", 2, 2, 0,
-         ("BUFx12f_ASAP7_75t_L", "A"), [], 0.0),
-        ("BUFx12f_ASAP7_75t_L", "A", "Y", "M5", 30, 60, 30 / 4,
-         ("BUFx12f_ASAP7_75t_L", "A"), [("BUFx12f_ASAP7_75t_L", "A")] * 3, 0.0),
-    ],
-    "local tree": [
-        ("BUFx12f_ASAP7_75t_L", "A", "Y", "M5", 15, 30, 15 / 4,
-         ("BUFx8_ASAP7_75t_L", "A"), [("BUFx8_ASAP7_75t_L", "A")] * 3, 0.0),
-        ("BUFx8_ASAP7_75t_L", "A", "Y", "M5", 10, 40, 10 / 4,
-         ("SDFHx1_ASAP7_75t_L", "CLK"), [("SDFHx1_ASAP7_75t_L", "CLK")] * 19, 0.0),
-    ],
-}
+# a segment sum further than this from the whole clock gets a line of its own
+TOLERANCE = 0.5
 
-# the quarter buffer closes the trunk and drives 10 to 12 loads spread over 64 um by 60 um. The
-# latest load is taken at the end of the spine (30 um) and 16 um off it, the mean x offset of such
-# a spread. The group cells sit at the middle of their rows near the tap's x, so the net is a spine
-# of 60 um with branches of about 5 um.
-QUARTER_LOADS = 11
-QUARTER_PATH = 30 + 16
-QUARTER_NET = 60 + QUARTER_LOADS * 5
+RELEASE_1_1_RUNS = ["f08", "f09", "f10"]
+RELEASE_1_2_TREE = "h04"
 
+# segments of clk_dpd that the release 1.2 tree changed, taken from its tree stage
+CHANGED = {"trunk", "group root"}
 
-def quarter(next_cell):
-    others = [("BUFx12f_ASAP7_75t_L", "A")] * (QUARTER_LOADS - 1)
-    return ("BUFx16f_ASAP7_75t_L", "A", "Y", "M5", QUARTER_PATH, QUARTER_NET, QUARTER_PATH / 4,
-            next_cell, others, 0.0)
-
-
-TREES = {
-    "clk_dpd": [
-        ("port and root mux", STAGES["port and root mux"]),
-        ("trunk", STAGES["trunk"] + [quarter(("BUFx12f_ASAP7_75t_L", "A"))]),
-        ("group root", STAGES["group root"]),
-        ("local tree", STAGES["local tree"]),
-    ],
-    "divided": [
-        ("port and root mux", STAGES["port and root mux"]),
-        ("trunk", STAGES["divided trunk"]),
-        # each copy drives one wire to its unit gate, up to 100 um in the far quarter
-        ("divider copy", [("ICGx4_ASAP7_75t_L", "CLK", "GCLK", "M5", 100, 100, 0, ("ICGx2_ASAP7_75t_L", "CLK"), [], 0.0)]),
-        ("unit gate", [("ICGx2_ASAP7_75t_L", "CLK", "GCLK", "M5", 2, 2, 0, ("BUFx12f_ASAP7_75t_L", "A"), [], 0.0)]),
-        # a unit gate drives the tree builder's root buffer itself
-        ("group root", STAGES["group root"][1:]),
-        ("local tree", STAGES["local tree"]),
-    ],
-}
-CLOCK_TREES = {"clk_dpd": "clk_dpd", "clk_obs": "divided", "clk_cfg": "divided"}
 SEGMENTS = ["port and root mux", "trunk", "divider copy", "unit gate", "group root", "local tree"]
+LABELS = {"group root": "group cell and root buffer"}
+DIVIDED_LABELS = {"group root": "root buffer"}
 
 
-# liberty
-def read_text(path):
-    opener = gzip.open if path.endswith(".gz") else open
-    with opener(path, "rt") as handle:
-        text = handle.read()
-    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
-    return text.replace("\\\n", " ")
+class Column:
+    def __init__(self, run, stage, path):
+        self.run = run
+        self.stage = stage
+        self.path = path
+
+    def title(self):
+        return "%s %s" % (self.run, "tree stage" if self.stage == "tree" else self.stage)
 
 
-def block_at(text, start):
-    depth = 0
-    for position in range(text.index("{", start), len(text)):
-        if text[position] == "{":
-            depth += 1
-        elif text[position] == "}":
-            depth -= 1
-            if depth == 0:
-                return text[text.index("{", start) + 1:position]
-    raise ValueError("unbalanced braces")
-
-
-def groups(text, kind):
-    found = []
-    for match in re.finditer(r"\b%s\s*\(\s*\"?([^)\"]*)\"?\s*\)\s*\{" % kind, text):
-        body = block_at(text, match.start())
-        found.append((match.group(1).strip(), body))
-    return found
-
-
-def top_level(text):
-    # the text with every nested group removed, leaving the group's own attributes
-    depth = 0
-    kept = []
-    for character in text:
-        if character == "{":
-            depth += 1
-        elif character == "}":
-            depth -= 1
-        elif depth == 0:
-            kept.append(character)
-    return "".join(kept)
-
-
-def attribute(text, name):
-    match = re.search(r"\b%s\s*:\s*\"?([^;\"]+)\"?\s*;" % name, top_level(text))
-    return match.group(1).strip() if match else None
-
-
-def numbers(text, name):
-    match = re.search(r"\b%s\s*\(([^)]*)\)" % name, text)
-    return [float(value) for value in re.findall(r"[-+0-9.eE]+", match.group(1))]
-
-
-def table(body):
-    slews = numbers(body, "index_1")
-    loads = numbers(body, "index_2")
-    values = numbers(body, "values")
-    rows = [values[row * len(loads):(row + 1) * len(loads)] for row in range(len(slews))]
-    return slews, loads, rows
-
-
-class Cell:
-    def __init__(self, name, body):
-        self.name = name
-        self.capacitance = {}
-        self.arcs = {}
-        for pin, pin_body in groups(body, "pin"):
-            if attribute(pin_body, "direction") == "input":
-                value = attribute(pin_body, "rise_capacitance") or attribute(pin_body, "capacitance")
-                self.capacitance[pin] = float(value)
+def read_segments(path):
+    paths = {}
+    whole = {}
+    latest = {}
+    with open(path) as handle:
+        for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+            key = (row["run"], row["stage"], row["clock"])
+            if row["segment"] == "whole clock":
+                whole[key] = float(row["total"])
                 continue
-            for _, timing_body in groups(pin_body, "timing"):
-                related = attribute(timing_body, "related_pin")
-                rises = groups(timing_body, "cell_rise")
-                if rises and (related, pin) not in self.arcs:
-                    self.arcs[(related, pin)] = (table(rises[0][1]), table(groups(timing_body, "rise_transition")[0][1]))
-
-
-def read_cells(names):
-    cells = {}
-    for library in LIBRARIES:
-        text = read_text(os.path.join(PLATFORM, "lib", "NLDM", library))
-        for name in names - set(cells):
-            match = re.search(r"\bcell\s*\(\s*\"?%s\"?\s*\)\s*\{" % re.escape(name), text)
-            if match:
-                cells[name] = Cell(name, block_at(text, match.start()))
-    missing = names - set(cells)
-    if missing:
-        sys.exit("not in the libraries: " + ", ".join(sorted(missing)))
-    return cells
-
-
-# values beyond the index are extrapolated from the last two points, as the timer does
-def bracket(index, value):
-    position = min(max(bisect.bisect_left(index, value), 1), len(index) - 1)
-    low, high = index[position - 1], index[position]
-    return position - 1, position, (value - low) / (high - low)
-
-
-def lookup(lut, slew, load):
-    slews, loads, rows = lut
-    row_low, row_high, row_part = bracket(slews, slew)
-    column_low, column_high, column_part = bracket(loads, load)
-    low = rows[row_low][column_low] + column_part * (rows[row_low][column_high] - rows[row_low][column_low])
-    high = rows[row_high][column_low] + column_part * (rows[row_high][column_high] - rows[row_high][column_low])
-    return low + row_part * (high - low)
-
-
-# layer rc in kohm and fF per um
-def layer_rc(layers):
-    rc = {}
-    with open(os.path.join(PLATFORM, "setRC.tcl")) as handle:
-        for line in handle:
-            match = re.match(r"set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)", line)
-            if match and match.group(1) in layers:
-                rc[match.group(1)] = (float(match.group(2)), float(match.group(3)))
-    return rc
-
-
-# stage model
-# The cell sees the whole net capacitance, with no shielding by the wire resistance. The wire delay
-# is the Elmore delay of the path, a distributed line with the next pin at its end and the rest of
-# the net lumped at side_um. The slew at the next pin is sqrt(s^2 + (ln 9 * Elmore)^2), a ramp
-# of the driver's slew through one pole at the Elmore delay. Both delays carry the late derate,
-# the slews none.
-def stage(cells, rc, slew, entry, port=False):
-    master, input_pin, output_pin, layer, path_um, net_um, side_um, (next_cell, next_pin), others, extra = entry
-    resistance, capacitance = rc[layer]
-    sink = cells[next_cell].capacitance[next_pin]
-    side = sum(cells[cell].capacitance[pin] for cell, pin in others) + capacitance * (net_um - path_um)
-    load = capacitance * path_um + sink + side + extra
-    delay_table, slew_table = cells[master].arcs[(input_pin, output_pin)]
-    cell_delay = LATE_DERATE * lookup(delay_table, slew, load)
-    # the timer adds a port's driving cell only above its delay at no load, so the budget does too
-    if port:
-        cell_delay -= LATE_DERATE * lookup(delay_table, slew, 0.0)
-    out_slew = lookup(slew_table, slew, load)
-    elmore = resistance * path_um * (capacitance * path_um / 2 + sink) + resistance * side_um * (side + extra)
-    wire_delay = LATE_DERATE * elmore
-    far_slew = math.sqrt(out_slew ** 2 + (math.log(9) * elmore) ** 2)
-    return {"cell": master, "load": load, "slew": slew, "cell_delay": cell_delay,
-            "wire_delay": wire_delay, "path_um": path_um, "far_slew": far_slew}
-
-
-def budget(cells, rc, tree):
-    # the driving cell of the port sees no input transition
-    slew = 0.0
-    rows = []
-    for segment, entries in tree:
-        for entry in entries:
-            row = stage(cells, rc, slew, entry, port=not rows)
-            row["segment"] = segment
-            rows.append(row)
-            slew = row["far_slew"]
-    return rows
+            if row["path"] == "latest":
+                latest[key] = row["register"]
+            paths.setdefault(key + (row["register"],), {})[row["segment"]] = float(row["total"])
+    return paths, whole, latest
 
 
 def list_table(title, widths, header, rows):
     lines = [".. list-table:: " + title, "   :header-rows: 1", "   :widths: " + " ".join(map(str, widths)), ""]
     for row in [header] + rows:
         lines.append("   * - " + row[0])
-        lines.extend("     - " + value for value in row[1:])
+        lines.extend(("     - " + value).rstrip() for value in row[1:])
     return "\n".join(lines)
 
 
-def main():
-    names = set()
-    for tree in TREES.values():
-        for _, entries in tree:
-            for entry in entries:
-                names.add(entry[0])
-                names.add(entry[7][0])
-                names.update(cell for cell, _ in entry[8])
-    cells = read_cells(names)
-    rc = layer_rc({"M5", "M7"})
+def paragraph(text):
+    print(textwrap.fill(text, width=100, break_on_hyphens=False))
+    print()
 
-    results = {name: budget(cells, rc, tree) for name, tree in TREES.items()}
-    tables = []
-    for name, rows in results.items():
-        title = "clk_dpd" if name == "clk_dpd" else "clk_obs and clk_cfg"
+
+def heading(text, underline):
+    print(text)
+    print(underline * len(text))
+    print()
+
+
+def joined(words):
+    words = list(words)
+    return words[0] if len(words) == 1 else ", ".join(words[:-1]) + " and " + words[-1]
+
+
+def figure(value):
+    return "" if value is None else "%.1f" % value
+
+
+def signed(value):
+    return "%+.1f" % value
+
+
+class Budget:
+    def __init__(self, path):
+        self.paths, self.whole, self.latest = read_segments(path)
+        self.runs = list(dict.fromkeys(key[0] for key in self.whole))
+
+    def path_of(self, column, clock, register=None):
+        register = register or self.latest.get((column.run, column.stage, clock))
+        found = self.paths.get((column.run, column.stage, clock, register))
+        if found is None:
+            raise SystemExit("%s is not walked in %s; run scripts/clock_segments.tcl with FOLLOW set to it"
+                             % (register, column.title()))
+        return found
+
+    # the clk_dpd group figure leaves out what release 1.1's means step added
+    def segment(self, column, clock, segment):
+        found = self.path_of(column, clock, column.path)
+        value = found.get(segment)
+        if value is not None and segment == "group root" and "means delay" in found:
+            value -= found["means delay"]
+        return value
+
+    def column_sum(self, column, clock):
+        found = self.path_of(column, clock, column.path)
+        return sum(self.segment(column, clock, segment) or 0.0 for segment in SEGMENTS) + found.get("means delay", 0.0)
+
+    # largest move of whole-clock insertion from the tree stage to the routed database
+    def routing_moves(self, clock):
+        return [(run, self.whole[(run, "routed", clock)] - self.whole[(run, "tree", clock)])
+                for run in RELEASE_1_1_RUNS]
+
+    def routing_allowance(self, clock):
+        return round(max(move for _, move in self.routing_moves(clock)), 1)
+
+    def table(self, clock, columns, budgets, sources, basis):
+        labels = LABELS if clock == "clk_dpd" else DIVIDED_LABELS
         body = []
-        for row in rows:
-            body.append([row["segment"], "``%s``" % row["cell"], "%.1f" % row["load"], "%.1f" % row["slew"],
-                         "%.1f" % row["cell_delay"], "%d" % row["path_um"], "%.1f" % row["wire_delay"],
-                         "%.1f" % (row["cell_delay"] + row["wire_delay"])])
-        total = sum(row["cell_delay"] + row["wire_delay"] for row in rows)
-        body.append(["tree stage total", "", "", "", "", "", "", "%.1f" % total])
-        tables.append(list_table("Insertion budget of %s at SS, late derate %.2f (ps)" % (title, LATE_DERATE),
-                                 [16, 22, 9, 9, 9, 9, 9, 9],
-                                 ["Segment", "Cell", "Load (fF)", "Input slew", "Cell delay", "Path (um)",
-                                  "Wire delay", "Stage"], body))
+        blank = [""] * len(columns)
 
-    header = ["Segment"] + list(INSERTION_LIMITS)
-    body = []
-    for segment in SEGMENTS:
-        figures = []
-        for clock in INSERTION_LIMITS:
-            total = sum(row["cell_delay"] + row["wire_delay"] for row in results[CLOCK_TREES[clock]]
-                        if row["segment"] == segment)
-            present = any(row["segment"] == segment for row in results[CLOCK_TREES[clock]])
-            figures.append("%.1f" % total if present else "")
-        body.append([segment] + figures)
-    body.append(["routing"] + ["%.1f" % ROUTING_ALLOWANCE] * len(INSERTION_LIMITS))
-    insertions = []
-    for clock in INSERTION_LIMITS:
-        insertions.append(sum(row["cell_delay"] + row["wire_delay"] for row in results[CLOCK_TREES[clock]])
-                          + ROUTING_ALLOWANCE)
-    body.append(["insertion"] + ["%.1f" % value for value in insertions])
-    body.append(["limit"] + ["%.0f" % value for value in INSERTION_LIMITS.values()])
-    body.append(["margin"] + ["%.1f" % (limit - value) for limit, value in zip(INSERTION_LIMITS.values(), insertions)])
-    tables.append(list_table("Insertion budget per segment at SS (ps)", [30, 20, 20, 20], header, body))
-    print("\n\n".join(tables))
+        def line(label, budget, values, source=""):
+            cells = [label, budget] + ([source] if sources else []) + values
+            body.append(cells)
+
+        for segment in SEGMENTS:
+            if segment not in budgets:
+                continue
+            line(labels.get(segment, segment), figure(budgets[segment]),
+                 [figure(self.segment(column, clock, segment)) for column in columns], sources.get(segment, ""))
+        means = [self.path_of(column, clock, column.path).get("means delay") for column in columns]
+        if any(value is not None for value in means):
+            line("means delay of release 1.1", "", [figure(value) for value in means])
+
+        segment_sum = round(sum(budgets.values()), 1)
+        sums = [round(self.column_sum(column, clock), 1) for column in columns]
+        wholes = [self.whole[(column.run, column.stage, clock)] for column in columns]
+        line("segment sum", figure(segment_sum), [figure(value) for value in sums])
+        line("whole clock", figure(basis), [figure(value) for value in wholes])
+        differences = [round(whole - total, 1) for whole, total in zip(wholes, sums)]
+        budget_difference = round(basis - segment_sum, 1)
+        if abs(budget_difference) > TOLERANCE or any(abs(value) > TOLERANCE for value in differences):
+            line("whole clock less segment sum",
+                 signed(budget_difference) if abs(budget_difference) > TOLERANCE else "",
+                 [signed(value) if abs(value) > TOLERANCE else "" for value in differences])
+
+        tree_total = max(segment_sum, basis)
+        line("tree-stage total", figure(tree_total), blank)
+        total = tree_total
+        allowance = None
+        if clock == "clk_dpd":
+            allowance = max(0.0, round(BALANCE_CEILING - tree_total, 1))
+            total += allowance
+            line("balance allowance", figure(allowance), blank)
+        routing = self.routing_allowance(clock)
+        total += routing
+        line("routing allowance", signed(routing), blank)
+        line("total", figure(total), blank)
+        line("target", "%.0f" % TARGETS[clock], blank)
+
+        header = ["Segment", "Budget"] + (["Source"] if sources else []) + [column.title() for column in columns]
+        widths = [22, 9] + ([12] if sources else []) + [9] * len(columns)
+        print(list_table("Insertion budget of %s at SS (ps)" % clock, widths, header, body))
+        print()
+        return segment_sum, tree_total, allowance, total, differences
+
+    def verdict(self, clock, tree_total, allowance, total):
+        target = TARGETS[clock]
+        text = ""
+        if clock == "clk_dpd":
+            if tree_total > BALANCE_CEILING:
+                text += ("The tree-stage total is %.1f ps over the ceiling of %.1f ps, so the balance allowance "
+                         "is 0 and the balance can slow no group on this path. " % (tree_total - BALANCE_CEILING,
+                                                                                 BALANCE_CEILING))
+            elif allowance == 0.0:
+                text += ("The tree-stage total equals the ceiling of %.1f ps, so it meets the ceiling with nothing "
+                         "to spare, the balance allowance is 0 and the balance can slow no group on this path "
+                         "further. " % BALANCE_CEILING)
+            else:
+                text += ("The balance allowance is the %.1f ps left between the tree-stage total and the ceiling "
+                         "of %.1f ps. " % (allowance, BALANCE_CEILING))
+        text += ("The budget of ``%s`` sums to %.1f ps against its target of %.0f ps, so it %s (%+.1f ps)."
+                 % (clock, total, target, "closes" if total <= target else "does not close", target - total))
+        paragraph(text)
+
+    def release_1_2(self):
+        tree = Column(RELEASE_1_2_TREE, "tree", None)
+        later = [Column(run, stage, None) for run in self.runs if run not in RELEASE_1_1_RUNS + [RELEASE_1_2_TREE]
+                 for stage in ("tree", "routed") if (run, stage, "clk_dpd") in self.whole]
+        heading("Release 1.2", "-")
+        text = ("The release 1.2 tree moves the register-file clock pins of each quarter to a buffer of their own "
+                "beside the quarter buffer and chooses each ``clk_dpd`` group cell from the crossing paths, "
+                "without release 1.1's means step. Try %s is that tree on run f10's placement. Each budget "
+                "follows the latest register of the clock in %s. The trunk and the group cell and root buffer "
+                "of ``clk_dpd`` come from %s, as the new tree changed them. Every other segment is the largest "
+                "figure of runs %s on the same register, which is the latest in those runs for the divided "
+                "clocks but not for ``clk_dpd``."
+                % (RELEASE_1_2_TREE, RELEASE_1_2_TREE, RELEASE_1_2_TREE, joined(RELEASE_1_1_RUNS)))
+        if not later:
+            text += " No routed database of release 1.2 has been timed yet."
+        elif len(later) == 1:
+            text += " The %s column follows the latest register of its database." % later[0].title()
+        elif later:
+            text += (" The %s columns follow the latest register of each database."
+                     % joined(column.title() for column in later))
+        paragraph(text)
+
+        for clock in TARGETS:
+            register = self.latest[(RELEASE_1_2_TREE, "tree", clock)]
+            calibration = [Column(run, "tree", register) for run in RELEASE_1_1_RUNS]
+            budgets = {}
+            sources = {}
+            for segment in SEGMENTS:
+                if self.path_of(tree, clock).get(segment) is None:
+                    continue
+                if clock == "clk_dpd" and segment in CHANGED:
+                    budgets[segment] = self.segment(tree, clock, segment)
+                    sources[segment] = RELEASE_1_2_TREE
+                else:
+                    budgets[segment] = max(self.segment(column, clock, segment) for column in calibration)
+                    sources[segment] = "%s to %s" % (RELEASE_1_1_RUNS[0], RELEASE_1_1_RUNS[-1])
+            basis = self.whole[(RELEASE_1_2_TREE, "tree", clock)]
+            paragraph("``%s`` follows ``%s``." % (clock, register))
+            segment_sum, tree_total, allowance, total, differences = self.table(
+                clock, calibration + [tree] + later, budgets, sources, basis)
+            notes = []
+            if abs(basis - segment_sum) > TOLERANCE:
+                above = []
+                for segment, budget in budgets.items():
+                    measured = self.segment(tree, clock, segment)
+                    if budget - measured > 0.05:
+                        run = next(column.run for column in calibration
+                                   if abs(self.segment(column, clock, segment) - budget) < 0.05)
+                        above.append("%s's %s (%.1f ps against %.1f)" % (run, segment, budget, measured))
+                notes.append("The segment sum lies %.1f ps %s the whole clock of %s%s."
+                             % (abs(basis - segment_sum), "above" if segment_sum > basis else "below",
+                                RELEASE_1_2_TREE, ", from " + joined(above) if above else ""))
+            if any(abs(value) > TOLERANCE for value in differences[:len(calibration)]):
+                notes.append("In runs %s the register followed is not the latest, so their whole clock lies above "
+                             "their segment sum." % joined(RELEASE_1_1_RUNS))
+            if notes:
+                paragraph(" ".join(notes))
+            self.verdict(clock, tree_total, allowance, total)
+
+    def release_1_1(self):
+        columns = [Column(run, "tree", None) for run in RELEASE_1_1_RUNS]
+        columns += [Column(run, "routed", None) for run in RELEASE_1_1_RUNS]
+        heading("Release 1.1", "-")
+        paragraph("The release 1.1 budget follows the latest register of each clock at the tree stage of runs %s, "
+                  "and each segment's budget is the largest of its three figures. The routed columns follow the "
+                  "latest register of each routed database, which need not be the same register. The budget "
+                  "describes the tree without release 1.1's means step, so its whole clock is that of copies of "
+                  "the tree-stage databases with the step undone, and the ``clk_dpd`` group figure leaves out the "
+                  "delay the step added to the group on the path." % joined(RELEASE_1_1_RUNS))
+        for clock in TARGETS:
+            budgets = {}
+            for segment in SEGMENTS:
+                values = [self.segment(column, clock, segment) for column in columns if column.stage == "tree"]
+                if any(value is not None for value in values):
+                    budgets[segment] = max(value for value in values if value is not None)
+            reverted = [self.whole[(run, "reverted", clock)] for run in RELEASE_1_1_RUNS]
+            basis = max(reverted)
+            segment_sum, tree_total, allowance, total, _ = self.table(clock, columns, budgets, {}, basis)
+            if clock == "clk_dpd":
+                paragraph("With the means step undone the whole clock reads %s ps in runs %s, up to %.1f ps above "
+                          "the segment sum. The ``BUFx12f_ASAP7_75t_L`` group buffers load the quarter nets more "
+                          "than the means step's cells do, and in f09 and f10 the latest register then lies in "
+                          "``clocks_group_1_dpd_2`` instead of ``clocks_group_2_dpd``. The tree-stage total "
+                          "therefore takes the whole clock."
+                          % (joined("%.1f" % value for value in reverted), joined(RELEASE_1_1_RUNS),
+                             basis - segment_sum))
+            self.verdict(clock, tree_total, allowance, total)
+
+    def report(self):
+        print(".. generated by python3 scripts/clock_budget.py from runs/clock_segments.csv")
+        print()
+        heading("Clock latency budget", "=")
+        paragraph("Each budget is a sum of segments timed by ``scripts/clock_segments.tcl`` at SS on the path to "
+                  "one register, at the tree stage with placement parasitics. The whole clock is the timer's "
+                  "latest arrival over every sink of the clock on the same database, register-file clock pins "
+                  "included, and the tree-stage total is the larger of the segment sum and the whole clock. "
+                  "Where a segment sum lies more than %.1f ps from the whole clock, the difference has a line "
+                  "of its own." % TOLERANCE)
+        moves = []
+        for clock in TARGETS:
+            moves.append("``%s`` %s ps, so %s" % (clock, joined(signed(move) for _, move in self.routing_moves(clock)),
+                                                   signed(self.routing_allowance(clock))))
+        text = ("The routing allowance of each clock is the largest move of its whole-clock insertion from the "
+                "tree stage to the routed database in runs %s: %s." % (joined(RELEASE_1_1_RUNS), "; ".join(moves)))
+        earlier = ["``%s``" % clock for clock in TARGETS if self.routing_allowance(clock) < 0]
+        if earlier:
+            text += (" Routing made %s earlier in every run, so %s allowance is negative and is taken as it stands."
+                     % (joined(earlier), "its" if len(earlier) == 1 else "their"))
+        paragraph(text)
+        self.release_1_2()
+        self.release_1_1()
 
 
 if __name__ == "__main__":
-    main()
+    Budget(SEGMENTS_FILE).report()

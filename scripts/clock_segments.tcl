@@ -20,13 +20,7 @@ puts "corner $corner, parasitics $parasitics, late arrivals and slews of the ris
 
 # latest flop per clock
 # a register behind a divider gate carries clk_dpd as well, so it counts for its divided clock only
-sta::find_timing
-set latest [dict create]
-foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-    continue
-  }
+proc domain_of {pin} {
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
   set domain clk_dpd
   foreach divided {clk_obs clk_cfg} {
@@ -34,9 +28,52 @@ foreach pin [all_registers -clock_pins] {
       set domain $divided
     }
   }
+  return $domain
+}
+
+sta::find_timing
+set latest [dict create]
+set flops [dict create]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+    continue
+  }
+  set domain [domain_of $pin]
   set arrival [get_property $pin arrival_max_rise]
+  dict incr flops $domain
   if {![dict exists $latest $domain] || $arrival > [lindex [dict get $latest $domain] 1]} {
     dict set latest $domain [list $pin $arrival]
+  }
+}
+
+# whole clock, register-file clock pins included
+# all_registers lists only the read clock of a register file, so both pins are found by name
+set whole [dict create]
+dict for {domain entry} $latest {
+  dict set whole $domain [list [get_full_name [lindex $entry 0]] [lindex $entry 1] [dict get $flops $domain]]
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {rclk wclk} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_nets [[$iterm getNet] getName]]] {
+      if {[sta::sta_to_db_pin $pin] ne $iterm || [llength [get_property $pin clocks]] == 0} {
+        continue
+      }
+      set domain [domain_of $pin]
+      set arrival [get_property $pin arrival_max_rise]
+      lassign [dict get $whole $domain] sink insertion count
+      if {$arrival > $insertion} {
+        set sink [get_full_name $pin]
+        set insertion $arrival
+      }
+      dict set whole $domain [list $sink $insertion [expr {$count + 1}]]
+    }
   }
 }
 
@@ -111,23 +148,17 @@ proc walk {sink} {
 }
 
 set segments {"port and root mux" trunk "divider copy" "unit gate" "group root" "local tree"}
-foreach clock {clk_dpd clk_obs clk_cfg} {
-  if {![dict exists $latest $clock]} {
-    puts "$clock reaches no flop"
-    continue
-  }
-  lassign [dict get $latest $clock] sink insertion
+proc report_path {clock kind sink insertion} {
   lassign [walk $sink] port stages
   set sink_slew [get_property $sink slew_max_rise]
-  puts [format "\n%s latest flop %s at %.1f, slew %.1f, from port %s" \
-    $clock [get_full_name $sink] $insertion $sink_slew $port]
+  puts [format "\n%s %s flop %s at %.1f, slew %.1f, from port %s" \
+    $clock $kind [get_full_name $sink] $insertion $sink_slew $port]
 
   # each cell carries its own delay and the wire it drives
   puts [format "  %-48s %-22s %-18s %7s %6s %7s %6s %6s %6s" \
     "cell input" master segment "in" slew out slew cell wire]
   set cell_sum [dict create]
   set wire_sum [dict create]
-  set previous 0.0
   for {set index 0} {$index < [llength $stages]} {incr index} {
     lassign [lindex $stages $index] name pin master in_arrival in_slew out_arrival out_slew
     set next [expr {$index + 1 < [llength $stages] ? [lindex $stages $index+1 3] : $insertion}]
@@ -150,7 +181,7 @@ foreach clock {clk_dpd clk_obs clk_cfg} {
 
   puts [format "  %-18s %6s %6s %6s" segment cells wires total]
   set total 0.0
-  foreach segment $segments {
+  foreach segment $::segments {
     if {![dict exists $cell_sum $segment]} {
       continue
     }
@@ -160,4 +191,25 @@ foreach clock {clk_dpd clk_obs clk_cfg} {
     puts [format "  %-18s %6.1f %6.1f %6.1f" $segment $cells $wires [expr {$cells + $wires}]]
   }
   puts [format "  %-18s %6s %6s %6.1f" total "" "" $total]
+}
+
+foreach clock {clk_dpd clk_obs clk_cfg} {
+  if {![dict exists $latest $clock]} {
+    puts "$clock reaches no flop"
+    continue
+  }
+  lassign [dict get $whole $clock] sink insertion count
+  puts [format "\n%s whole clock at %.1f, latest of %d sinks %s" $clock $insertion $count $sink]
+  report_path $clock latest {*}[dict get $latest $clock]
+}
+
+# registers named in FOLLOW are walked as well, to time one path on several databases
+if {[info exists ::env(FOLLOW)]} {
+  foreach name $::env(FOLLOW) {
+    set sink [get_pins [string map {[ \\[ ] \\]} $name]]
+    if {[llength $sink] != 1} {
+      error "FOLLOW names no single pin $name"
+    }
+    report_path [domain_of $sink] followed $sink [get_property $sink arrival_max_rise]
+  }
 }
