@@ -1065,6 +1065,10 @@ and its port registers lie within 8.4 ps of the ``clk_dpd`` mean, 35.5 ps of the
 scan hops inside one domain (3,449 of the 4,024 in h04, by ``scripts/hold_buffers.tcl``),
 so the balance moves their count by 1% only.
 
+On the routed block of run f11 the clock report gave 330.2 ps of ``clk_dpd`` insertion at SS,
+3.3 ps under the tree stage, with 56.0, 75.3 and 57.9 ps of skew, and the route ECO added 5
+hold buffers to the tree stage's 4,024 (``runs/f11.rst``).
+
 Latency budget
 ~~~~~~~~~~~~~~
 

@@ -287,6 +287,13 @@ runs each corner as a target of its own, so both run when one fails.
      - cells, taps and macros over the core on the floorplan database, core
        aspect ratio, and signal wire per layer once routed
      - 54% within 0.5 points, 4 : 1 within 1%
+   * - ``scripts/hold_buffers.tcl``
+     - the hold buffers of a routed database by endpoint kind (scan hop, register data pin,
+       register-file input, output port, port input with the ``scan_in`` chain heads apart)
+       and by the repair session that inserted them (tree stage at FF and SS, route ECO at FF
+       and SS), from the cells that each stage's database adds and the ECO sessions' edit lists
+     - each session's count equals the RSZ-0032 count of its log, and every buffer reaches an
+       endpoint of a listed kind
    * - ``scripts/cross_ratio_slack.tcl`` and ``scripts/cross_ratio_table.tcl``
      - worst setup and hold slack of each ordered pair of functional clocks in
        functional mode, one corner per session, and every multicycle path of the
@@ -464,6 +471,12 @@ Each script was run once on a bad input, kept in ``build/checks``.
      - routed netlist of run f08, which declared ten names as both a net and a cell
      - FAIL, the netlist does not compile (``scan_en_feed_0 has already been
        declared``)
+   * - ``hold_buffers.tcl``
+     - run f10's logs with the FF tree session's count changed from 4,066 to 4,065
+     - FAIL, ``tree SS: 1 hold buffers, 0 inserted in 4_2_hold_slow.log``
+   * - ``hold_buffers.tcl``
+     - a variant built before the route ECO wrote its session logs
+     - FAIL, ``5_2_route_eco_fast.log cannot be read``
    * - ``clock_report.tcl``
      - tree-stage database of try h04 with the two divided trunk buffers swapped to
        ``HB4xp67``, at SS with parasitics estimated from placement
@@ -502,10 +515,10 @@ Each script was run once on a bad input, kept in ``build/checks``.
 Results on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make -k checks-routed`` inside ``make signoff`` of run f09 (a clean clone of commit
-``2bb2f9c``), with the parasitics that the flow extracted; the full lines are in
-``runs/f09.rst``, and those of f02 to f07 in their records. The cross-ratio table of f09 is
-``runs/f09_cross_ratio.rst``, written by ``scripts/cross_ratio_table.tcl``.
+``make -k checks-routed`` inside ``make signoff`` of run f11 (a clean clone of commit
+``d35d3d1``, release 1.2), with the parasitics that the flow extracted; the full lines are in
+``runs/f11.rst``, and those of f02 to f10 in their records. The cross-ratio table of f11 is
+``runs/f11_cross_ratio.rst``, written by ``scripts/cross_ratio_table.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -518,18 +531,22 @@ Results on the routed database
      - PASS. ``clk_obs`` first rises at ``clk_dpd`` edge 5 and ``clk_cfg`` at edge 7, and every
        divider gate copy follows the first
    * - clock report, SS
-     - PASS. Insertion 346.6 / 389.2 / 356.7 ps over every sink (limits 350 / 420 / 420), skew
-       29.3 / 67.7 / 59.4 ps (limit 80), mean arrivals 26.9 ps apart (limit 30); all 12
-       register-file clock pins 46.9 to 91.3 ps ahead of their flops (10 to 150)
+     - PASS. Insertion 330.2 / 393.5 / 355.9 ps over every sink (limits 340 / 410 / 410), skew
+       56.0 / 75.3 / 57.9 ps (limit 80), every tree offset within its bound (the nearest
+       ``clk_obs`` to ``clk_dpd``, 74.2 ps against 80); all 12 register-file clock pins 52.5 to
+       97.2 ps ahead of their flops (10 to 150)
    * - clock report, FF
-     - PASS. Insertion 215.4 / 246.0 / 220.4 ps, skew 19.7 / 52.8 / 42.2 ps, mean arrivals
-       18.4 ps apart; register-file pins 20.9 to 51.7 ps ahead
+     - PASS. Insertion 210.8 / 246.1 / 220.1 ps, skew 40.0 / 51.8 / 41.0 ps, tree offsets within
+       their bounds; register-file pins 23.5 to 56.5 ps ahead
    * - SLVT share
-     - PASS. 176 of 61,259 standard cells (0.29%)
+     - PASS. 155 of 61,125 standard cells (0.25%)
    * - starting utilization, aspect ratio
      - PASS. 54.38% with the taps, 3.984 : 1
    * - cross-ratio table
-     - PASS. All 36 figures positive: least setup +1.8 ps (``clk_dpd`` to ``clk_dpd`` at SS),
-       least hold +5.8 ps (``clk_obs`` to ``clk_obs`` at FF); every pair has paths
+     - PASS. All 36 figures positive: least setup +2.2 ps (``clk_dpd`` to ``clk_dpd`` at SS),
+       least hold +6.9 ps (``clk_obs`` to ``clk_obs`` at FF); every pair has paths
+   * - hold buffers
+     - PASS. Each repair session's count equals its log's: 4,024 at the tree stage at FF, 0 at
+       SS, 4 and 1 in the route ECO at FF and SS; 3,452 of the 4,029 on scan hops
 
 ``make signoff`` runs these after ``signoff run`` on a build from the committed files.

@@ -269,10 +269,26 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 8,201
      - 54.2% / 56.7%
      - 58,159 / 61,168
+   * - f11
+     - 2
+     - GDS, ``make signoff`` on a clean clone of ``d35d3d1``, the release run of release 1.2;
+       ``SIGNOFF PASS``, and ``SIGNOFF PASS`` with ``--release``
+     - +2.2 / 0
+     - +109.6 / 0
+     - +521.4 / 0
+     - +6.9
+     - 0
+     - 0 (router); DRC check passes
+     - 8,198
+     - 54.2% / 56.6%
+     - 58,159 / 61,125
 
 Hold repair before routing, at FF with a 15 ps margin from f07 on and 10 ps before, inserted
 2,646 buffers for 1,314 endpoints in f04, 2,615 for 1,323 in f05, 5,253 for 3,657 in f07,
-4,118 for 3,598 in f08, 4,156 for 3,595 in f09 and 4,066 for 3,603 in f10.
+4,118 for 3,598 in f08, 4,156 for 3,595 in f09, 4,066 for 3,603 in f10 and 4,024 for 3,472 in
+f11. The route ECO added 4 in f10 and 5 in f11. By kind in f11 (``scripts/hold_buffers.tcl``):
+3,452 on scan hops, 211 at register data pins, 163 at register-file inputs, 11 on ``scan_in``
+chain heads and 192 on other input ports.
 
 Records: ``r01.rst`` (the first count, constant rows in the compressor trees), ``r02.rst`` (the
 first placement, the ``test_mode`` budget), ``r03.rst`` (the index unit at the wrong end),
@@ -289,11 +305,14 @@ tries of the planned clock tree c01 to t4, the index fence p02, the trunk wire r
 with the budget's output ``clock_budget.rst``), ``f08.rst`` (the first release run of the new
 trees, stopped at sign-off by a naming fault), ``f09.rst`` (the second, with
 ``f09_cross_ratio.rst``, failed equivalence on the LMS table's clock pins), ``f10.rst`` (the release
-run of release 1.1, the current result, with ``f10_routed.png``, ``f10_clock_tree.png`` and
-``f10_cross_ratio.rst``). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
+run of release 1.1, with ``f10_routed.png``, ``f10_clock_tree.png`` and ``f10_cross_ratio.rst``),
+``h04.rst`` (the tries h01 to h06 of the balance from the crossing paths, with the latency budget
+``clock_budget.rst`` from ``clock_segments.csv``), ``f11.rst`` (the release run of release 1.2, the
+current result, with ``f11_routed.png``, ``f11_clock_tree.png`` and ``f11_cross_ratio.rst``). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
 
 The DRC check of ``signoff run`` runs the kit's deck on a sample of the die's windows (37 of 182
-in runs f02 to f10) and leaves out rules that stock blocks also break (16,564 markers in 17
-rules in f02, 35,664 in 16 rules in f05, 35,157 in 16 rules in f07, 35,084 in f08, 35,088 in f09 and 35,172 in f10, read
+in runs f02 to f11) and leaves out rules that stock blocks also break (16,564 markers in 17
+rules in f02, 35,664 in 16 rules in f05, 35,157 in 16 rules in f07, 35,084 in f08, 35,088 in f09,
+35,172 in f10 and 35,173 in f11, read
 from its notes);
 "DRC check passes" above means that check's verdict, not a clean run of the deck on the whole die.
