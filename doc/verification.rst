@@ -300,6 +300,14 @@ runs each corner as a target of its own, so both run when one fails.
        functional constraints
      - no negative slack, and each multicycle path has a reason and names an
        assertion that its RTL module holds
+   * - ``scripts/check_chains_routed.tcl``, with the chain checks of
+       ``scripts/check_floorplan.tcl`` in ``scripts/scan_chain_checks.tcl``
+     - each chain of the routed database followed from its ``scan_in`` port through SI
+       and QN pins and hold buffers, with the clock of every flop traced back to a
+       divider gate copy named in the functional constraints or to ``clk_dpd``
+       (the placement, utilization, macro, port and layer checks are not repeated)
+     - exactly one functional clock per chain, every scan flop on a chain, and chain
+       lengths within 1 of each other under each clock
 
 Both netlist simulations run in Icarus Verilog. The cell models are built by
 Yosys from the Liberty functions of the kit, and the register files and the
@@ -511,6 +519,10 @@ Each script was run once on a bad input, kept in ``build/checks``.
    * - ``cross_ratio_table.tcl``
      - slack rows of one corner missing
      - FAIL
+   * - ``check_chains_routed.tcl``
+     - scratch copy of the routed database of run f11 with the clock pin of the 100th
+       flop of chain 3 moved onto a ``clk_obs`` leaf net
+     - FAIL, ``chain 3: 876 flops, clock clk_dpd, clk_obs``
 
 Results on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -548,5 +560,10 @@ Results on the routed database
    * - hold buffers
      - PASS. Each repair session's count equals its log's: 4,024 at the tree stage at FF, 0 at
        SS, 4 and 1 in the route ECO at FF and SS; 3,452 of the 4,029 on scan hops
+   * - scan chains, routed
+     - PASS, run after the release with ``make check-chains-routed`` on f11's routed database
+       (the target came later than commit ``d35d3d1``): chains of 876 flops (four) on
+       ``clk_dpd``, 833, 833 and 834 on ``clk_obs`` and 658 on ``clk_cfg``, every scan flop on
+       a chain, 18 ``clk_obs`` and 5 ``clk_cfg`` divider copies named in the constraints
 
 ``make signoff`` runs these after ``signoff run`` on a build from the committed files.

@@ -19,7 +19,7 @@ endef
 .PHONY: checks-placed checks-routed \
   check-scan-placed check-four-state-placed check-slvt-placed check-floorplan-placed check-cross-ratio-placed \
   check-scan-routed check-four-state-routed check-clocks-routed check-clocks-routed-SS check-clocks-routed-FF \
-  check-slvt-routed check-floorplan-routed check-cross-ratio-routed hold-buffers-routed
+  check-slvt-routed check-floorplan-routed check-cross-ratio-routed hold-buffers-routed check-chains-routed
 
 # placed database
 # the clocks are ideal until the tree is built, so the clock report waits for the routed database
@@ -51,7 +51,7 @@ check-cross-ratio-placed:
 
 # routed database
 checks-routed: check-scan-routed check-four-state-routed check-clocks-routed check-slvt-routed \
-  check-floorplan-routed check-cross-ratio-routed hold-buffers-routed
+  check-floorplan-routed check-cross-ratio-routed hold-buffers-routed check-chains-routed
 
 check-scan-routed:
 	cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim $(ROUTED_NETLIST) $(CHECKS_DIR)/routed/scan_shift
@@ -74,6 +74,10 @@ check-slvt-routed:
 hold-buffers-routed:
 	$(call openroad_check,hold_buffers.tcl,routed/hold_buffers,\
 	  ODB=$(ROUTED_ODB) LOG_DIR=$(LOG_DIR) ECO_DIR=$(FLOW_WORK)/objects/asap7/bisha_dpd/$(FLOW_VARIANT))
+
+# the chain checks of the floorplan script, with the domains taken from the divider gate copies
+check-chains-routed:
+	$(call openroad_check,check_chains_routed.tcl,routed/scan_chains,ODB=$(ROUTED_ODB))
 
 check-floorplan-routed:
 	$(call openroad_check,floorplan_figures.tcl,routed/floorplan_figures,\
