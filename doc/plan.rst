@@ -1237,9 +1237,9 @@ cells do, and in f09 and f10 the latest register then lies in
 ceiling with no balance allowance, and 337.9 ps with the routing allowance, 2.1 ps
 below the target.
 
-No routed database of release 1.2 has been timed yet. The release run's routed
-figures are added to ``runs/clock_budget.rst`` as a column beside each segment's
-budget, on the path to the latest register of its routed database.
+The release run of release 1.2 (f11) is a column of ``runs/clock_budget.rst`` beside each
+segment's budget, at the tree stage and routed: ``clk_dpd`` 333.4 and 330.2 ps against the
+budget's 334.2 ps.
 
 Electrical repair by stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1331,6 +1331,58 @@ total capacitance of the 549 nets compared (extracted slew above 150 ps at SS) c
 out at a median of 0.947 of the estimate and a 95th percentile of 1.034, and the
 worst pin at sign-off was at 16.21 fF of its 23.04 fF limit, so the same 10% is
 kept for capacitance.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired in the tree stage at FF and then at SS with 15 ps of margin on placement
+parasitics, and again in the route ECO with 5 ps on extracted parasitics, each corner in a
+session of its own. The flow's constraints leave ``scan_en`` free, so the scan hops are
+repaired with the functional clocks. ``scripts/hold_buffers.tcl`` classifies the buffers of a
+routed block by the endpoint that they reach and by the session that inserted them. In
+release 1.2 (run f11) they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint kind
+     - tree stage, FF
+     - tree stage, SS
+     - route ECO, FF
+     - route ECO, SS
+   * - scan hop (SI pin fed by a flop)
+     - 3,449
+     - 0
+     - 3
+     - 0
+   * - register data pin
+     - 210
+     - 0
+     - 1
+     - 0
+   * - register-file input
+     - 163
+     - 0
+     - 0
+     - 0
+   * - ``scan_in`` chain head
+     - 10
+     - 0
+     - 0
+     - 1
+   * - other input port
+     - 192
+     - 0
+     - 0
+     - 0
+
+The repair at SS in the tree stage finds one endpoint, the ``test_mode`` check at the root
+mux, which no delay can mend. From the tree stage to the routed block the hold slack of a scan
+hop moved by -1.5 to -2.4 ps at the 5th percentile in runs f08 to f11, and that of a register
+data pin by -1.7 to -6.1 ps (``runs/hold_shift.rst``), so the flat 15 ps is several times what
+routing takes from most kinds. In the project's own OpenSTA sessions in shift mode, no rising
+``scan_clk`` edge passes a clock gate whose SE is held at 1, so only the registers outside the
+unit gates have shift-mode hold checks there. Sign-off times every register.
 
 
 Planned and measured figures

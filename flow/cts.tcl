@@ -584,6 +584,18 @@ foreach line $balance_lines {
 }
 set report [concat $report $balance_lines [report_trees "trees with the register files and the groups balanced, slow corner, ps"]]
 
+# scan chains
+# SCAN_REORDER=1 reorders each chain within itself once the tree is built (flow/scan_reorder.tcl)
+if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER) eq "1"} {
+  source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+  set reorder_lines [reorder_chains]
+  foreach line $reorder_lines {
+    puts $line
+  }
+  set report [concat $report $reorder_lines]
+  estimate_parasitics -placement
+}
+
 # register-file leads once the groups are balanced
 foreach entry $placed {
   lassign $entry inst_name pin clock fanin fanin_mean net_name feed

@@ -27,7 +27,34 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 estimate_parasitics -placement
-repair_timing_helper -hold
+
+# hold margins by endpoint kind
+# HOLD_HOP_MARGIN gives the scan hops (SI pins fed by a flop) a margin of their own: every endpoint
+# is repaired to it first, then every other kind to HOLD_SLACK_MARGIN with the hop checks disabled
+if {[info exists ::env(HOLD_HOP_MARGIN)]} {
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set ::env(HOLD_SLACK_MARGIN) $::env(HOLD_HOP_MARGIN)
+  repair_timing_helper -hold
+  set hops {}
+  foreach cell [get_cells -filter "ref_name =~ SDF*" *] {
+    set inst [sta::sta_to_db_inst $cell]
+    set net [[$inst findITerm SI] getNet]
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL" &&
+           [regexp {^(BUF|HB)} [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      lappend hops $cell
+    }
+  }
+  set_disable_timing -from CLK -to SI $hops
+  set ::env(HOLD_SLACK_MARGIN) $margin
+  repair_timing_helper -hold
+  unset_disable_timing -from CLK -to SI $hops
+  utl::info FLW 995 "Scan hops at [set ::env(HOLD_HOP_MARGIN)] ps of hold margin: [llength $hops]."
+} else {
+  repair_timing_helper -hold
+}
 foreach net $held {
   $net setDoNotTouch 0
 }

@@ -1,0 +1,164 @@
+# Scan chains reordered after the clock tree, each within the chain that global placement
+# stitched, so that membership, domain and length stay as the floorplan check found them.
+# Sourced by flow/cts.tcl when SCAN_REORDER is 1, after the balance and before hold repair.
+
+proc chain_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads $iterm
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend loads {*}[chain_loads $output]
+      }
+    }
+  }
+  return $loads
+}
+
+# the pin on a flop's QN net that leads to scan_out, directly or through buffers
+proc tail_load {net port_name} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port_name} {
+      return $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [tail_load $output $port_name] ne ""} {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# nearest neighbour walk over flops from a point
+proc walk_from {flops point} {
+  set order {}
+  set left $flops
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance 1e18
+    set index 0
+    foreach flop $left {
+      set d [distance $point [centre $flop]]
+      if {$d < $best_distance} {
+        set best_distance $d
+        set best $index
+      }
+      incr index
+    }
+    set flop [lindex $left $best]
+    set left [lreplace $left $best $best]
+    lappend order $flop
+    set point [centre $flop]
+  }
+  return $order
+}
+
+proc reorder_chains {} {
+  set block [ord::get_db_block]
+  set lines {}
+  set hops_before 0
+  set hops_after 0
+  for {set index 0} {$index < 8} {incr index} {
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set head_net [$port getNet]
+    set loads [chain_loads $head_net]
+    set flops {}
+    while {[llength $loads] == 1} {
+      set flop [[lindex $loads 0] getInst]
+      lappend flops $flop
+      set loads [chain_loads [[$flop findITerm QN] getNet]]
+    }
+    if {[llength $loads] != 0} {
+      utl::error FLW 990 "Chain $index forks after [llength $flops] flops."
+    }
+    set domains [lsort -unique [lmap flop $flops {domain_of [[$flop findITerm CLK] getName]}]]
+    if {[llength $domains] != 1} {
+      utl::error FLW 991 "Chain $index holds registers of [join $domains {, }]."
+    }
+    set first_si [[lindex $flops 0] findITerm SI]
+    set head_source [$first_si getNet]
+    set tail [tail_load [[[lindex $flops end] findITerm QN] getNet] "scan_out\[$index\]"]
+    if {$tail eq ""} {
+      utl::error FLW 992 "Chain $index does not reach scan_out\[$index\]."
+    }
+
+    # leaf groups, visited from the one nearest the head's input, each walked from its entry
+    set groups [dict create]
+    foreach flop $flops {
+      dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    foreach previous [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+      if {[[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} {
+        incr hops_before
+      }
+    }
+    set point [centre [lindex $flops 0]]
+    set order {}
+    set left [dict keys $groups]
+    while {[llength $left] > 0} {
+      set best 0
+      set best_distance 1e18
+      set position 0
+      foreach name $left {
+        foreach flop [dict get $groups $name] {
+          set d [distance $point [centre $flop]]
+          if {$d < $best_distance} {
+            set best_distance $d
+            set best $position
+          }
+        }
+        incr position
+      }
+      set name [lindex $left $best]
+      set left [lreplace $left $best $best]
+      set walk [walk_from [dict get $groups $name] $point]
+      lappend order {*}$walk
+      set point [centre [lindex $walk end]]
+    }
+    foreach previous [lrange $order 0 end-1] next [lrange $order 1 end] {
+      if {[[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} {
+        incr hops_after
+      }
+    }
+
+    # restitch: SDFH has only QN, so each flop still shifts in the inverse of the one before
+    foreach flop $flops {
+      [$flop findITerm SI] disconnect
+    }
+    $tail disconnect
+    set previous $head_source
+    foreach flop $order {
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    $tail connect $previous
+    lappend lines [format "  scan chain %d: %s, %d flops in %d leaf groups" $index [lindex $domains 0] \
+      [llength $order] [dict size $groups]]
+  }
+  lappend lines "  scan hops between leaf groups: $hops_before before, $hops_after after"
+  return $lines
+}
