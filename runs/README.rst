@@ -308,7 +308,9 @@ trees, stopped at sign-off by a naming fault), ``f09.rst`` (the second, with
 run of release 1.1, with ``f10_routed.png``, ``f10_clock_tree.png`` and ``f10_cross_ratio.rst``),
 ``h04.rst`` (the tries h01 to h06 of the balance from the crossing paths, with the latency budget
 ``clock_budget.rst`` from ``clock_segments.csv``), ``f11.rst`` (the release run of release 1.2, the
-current result, with ``f11_routed.png``, ``f11_clock_tree.png`` and ``f11_cross_ratio.rst``). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
+current result, with ``f11_routed.png``, ``f11_clock_tree.png`` and ``f11_cross_ratio.rst``),
+``hold_shift.rst`` (hold slack from the tree stage to the routed block per endpoint kind in f08 to
+f11), ``h08.rst`` (the tries h07 and h08 of chains reordered after the tree and a scan-hop margin). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
 
 The DRC check of ``signoff run`` runs the kit's deck on a sample of the die's windows (37 of 182
 in runs f02 to f11) and leaves out rules that stock blocks also break (16,564 markers in 17

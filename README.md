@@ -70,6 +70,9 @@ Open items:
   are met with little margin (`runs/f11.rst`, *Weaknesses*).
 - The starting means printed by the skew step of the tree stage can be off, which affects only a
   group that keeps no cell (`runs/f11.rst`).
+- Hold buffers: 4,029 in f11, 3,452 of them on scan hops. Chains reordered along the tree's leaf
+  groups with a scan-hop margin of 5 ps gave 944 at the tree stage in try h08 (`runs/h08.rst`),
+  not yet through sign-off.
 
 ## Releases
 
@@ -79,8 +82,11 @@ Release 1.1 is the tag `v1.1` (run f10, `SIGNOFF PASS`, not signed off: `clk_dpd
 
 Release 1.2 is the tag `v1.2`, on the commit that carries this README. Its RTL, constraints and
 flow are those of commit `d35d3d1`, from which run f11 (`make signoff` on a clean clone with an
-empty `build/`) built every result, the hand-off views included; later commits change only
-documents, run records and the latency budget's scripts, which no build step reads. The block in
+empty `build/`) built every result, the hand-off views included. Later commits change documents,
+run records and the latency budget's scripts, move the scan chain checks into a script of their
+own that also runs on the routed database (`make check-chains-routed`), and add two options of
+the tree stage for the next release's tries (`SCAN_REORDER`, `HOLD_HOP_MARGIN`, `runs/h08.rst`),
+which are unset in the release flow and leave its commands unchanged. The block in
 release 1.2 is signed off: `SIGNOFF PASS` at `bisha_dpd` in the plain and the `--release` run,
 every project check passing and nothing pending.
 
