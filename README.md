@@ -71,8 +71,8 @@ Open items:
 - The starting means printed by the skew step of the tree stage can be off, which affects only a
   group that keeps no cell (`runs/f11.rst`).
 - Hold buffers: 4,029 in f11, 3,452 of them on scan hops. Chains reordered along the tree's leaf
-  groups with a scan-hop margin of 5 ps gave 944 at the tree stage in try h08 (`runs/h08.rst`),
-  not yet through sign-off.
+  groups with a scan-hop margin of 5 ps gave 944 at the tree stage and 967 after the route ECO in
+  try h08 (`runs/h08.rst`), not yet through sign-off.
 
 ## Releases
 
