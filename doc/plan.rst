@@ -1439,12 +1439,12 @@ run that measures it.
      - r04
    * - insertion delay and skew, each clock
      - as in *Clock trees*
-     - not run
-     -
+     - 330.2 / 393.5 / 355.9 ps, skew 56.0 / 75.3 / 57.9 ps at SS
+     - f11
    * - hold buffers on macro inputs
      - one or two per input
-     - not run
-     -
+     - 163 buffers reaching 205 register-file inputs
+     - f11
    * - SLVT share of cells
      - at most 28%
      - 0.1%
