@@ -640,8 +640,18 @@ flops of r04 a chain holds about 840 flops on average, and a load of that length
 takes about 8.4 us at ``scan_clk``.
 
 Synthesis maps flops to DFFHQN, an odb script swaps them for SDFH after the
-floorplan, and the chains are stitched by location after global placement. The
-chains invert, because SDFH has only a QN output. The clock gates on the LMS,
+floorplan, and the chains are stitched by location after global placement. Once
+the clock tree is built and balanced, each chain is reordered within itself
+(``flow/scan_reorder.tcl``), so that its flops, its domain and its length stay as
+the floorplan check found them: the chain's head is the flop with the earliest
+arrival at FF among the chain's flops within 20 um of the flop nearest its
+``scan_in`` pin, because the ``scan_in`` data arrive at the mean register arrival
+(the scan constraints' reference) and a head clocked later than that needs delay
+for hold; the leaf groups of the tree are then visited from the head's, the
+nearest group next, and each group is walked from its flop nearest the last one, so
+that a hop stays within one leaf group where it can. The tree-stage report
+(``cts_clocks.txt``) gives each chain's head, its arrival at FF and its budget
+against the reference. The chains invert, because SDFH has only a QN output. The clock gates on the LMS,
 capture and packet logic are ``clock_gate`` wrappers whose test enable is
 ``scan_en``. The divider gates take ``test_mode`` as their test enable. Each gate's
 enable is built from register outputs, because the gate's clock pin sits at the
@@ -793,8 +803,8 @@ derate terms as the stage budget.
 
 Within a domain the skew of up to 80 ps takes the place of the offset, on paths
 between distant flops (section *Reset*). Hold on a crossing is checked on the same
-edge, and the repair margin of 15 ps counts from the timer's slack, which already
-holds the 10 ps hold uncertainty. With the chosen balance, 47 crossing endpoints lie
+edge, and the balance's margin of 15 ps counts from the timer's slack, which already
+holds the 10 ps hold uncertainty (the repair's margins by kind are in *Hold repair*). With the chosen balance, 47 crossing endpoints lie
 under that margin before repair at FF and none at SS, all of them ``clk_obs`` to
 ``clk_dpd`` (section *Clock trees*).
 
@@ -1335,12 +1345,74 @@ kept for capacitance.
 Hold repair
 ~~~~~~~~~~~
 
-Hold is repaired in the tree stage at FF and then at SS with 15 ps of margin on placement
-parasitics, and again in the route ECO with 5 ps on extracted parasitics, each corner in a
-session of its own. The flow's constraints leave ``scan_en`` free, so the scan hops are
-repaired with the functional clocks. ``scripts/hold_buffers.tcl`` classifies the buffers of a
-routed block by the endpoint that they reach and by the session that inserted them. In
-release 1.2 (run f11) they were:
+Hold is repaired in the tree stage at FF and then at SS on placement parasitics, and again in
+the route ECO with 5 ps of margin on extracted parasitics, each corner in a session of its own.
+The flow's constraints leave ``scan_en`` free, so the scan hops are repaired with the functional
+clocks. Release 1.2 repaired every endpoint to a flat 15 ps before routing. The repair before
+routing now gives each kind of endpoint a margin of its own at each corner
+(``flow/hold.tcl``, ``HOLD_MARGINS_FAST`` and ``HOLD_MARGINS_SLOW`` in
+``flow/config_route.mk``):
+
+- scan hop: an SI pin whose chain source, through buffers, is a flop;
+- register: the other data, scan-enable and clock-gate enable pins of registers and gates;
+- register-file input: the non-clock inputs of the register files;
+- output port;
+- input: every endpoint that an input port reaches (``get_fanout -endpoints_only`` from the
+  input ports other than the clocks), on all of its paths: the SE pins (from ``scan_en``), the
+  ``scan_in`` chain heads, and the registers of the functional inputs. Such an endpoint is of no
+  other kind.
+
+The margin of a kind at a corner is the route ECO's 5 ps, plus the shift from the tree-stage
+estimate to the extracted slack at the 5th percentile of the worst of runs f08 to f11, plus
+the spread of that percentile between those runs (``runs/hold_shift.rst``), taken for the mode
+with the larger sum and rounded up to a whole ps. A kind with no endpoint in the measuring
+window at SS takes its FF margin. The input kind keeps 15 ps, the margin of release 1.2: the
+only sign-off hold misses of runs f04 and f05 were a ``scan_in`` head at SS in shift mode
+(-3.9 and -3.6 ps), and the shift table measures the chain heads only (FF, -6.0 to -4.0 ps at
+the 5th percentile, which would give 13 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - FF: worst p5, spread
+     - FF margin
+     - SS: worst p5, spread
+     - SS margin
+   * - scan hop
+     - -1.9, 0.1 (func)
+     - 7
+     - -2.4, 0.6 (shift)
+     - 8
+   * - register
+     - -3.7, 1.5 (func)
+     - 11
+     - -6.1, 4.1 (func)
+     - 16
+   * - register-file input
+     - -5.3, 3.7 (func)
+     - 14
+     - none in the window
+     - 14
+   * - output port
+     - -9.0, 4.5 (func)
+     - 19
+     - none in the window
+     - 19
+   * - input
+     - kept
+     - 15
+     - kept
+     - 15
+
+The repair runs once for each margin, lowest first. Before each run every kind whose margin is
+already reached is taken out by a hold false path to its pins, and the exceptions are removed
+before the database is written. The balance between the trees still counts the endpoints under
+15 ps (``HOLD_SLACK_MARGIN``, section *Clock trees*), because its rule and its bounds were
+derived with that margin.
+
+``scripts/hold_buffers.tcl`` classifies the buffers of a routed block by the endpoint that they
+reach and by the session that inserted them. In release 1.2 (run f11) they were:
 
 .. list-table::
    :header-rows: 1
@@ -1377,13 +1449,9 @@ release 1.2 (run f11) they were:
      - 0
 
 The repair at SS in the tree stage finds one endpoint, the ``test_mode`` check at the root
-mux, which no delay can mend. From the tree stage to the routed block the hold slack of a scan
-hop moved by -1.5 to -2.4 ps at the 5th percentile in runs f08 to f11, and that of a register
-data pin by -1.7 to -6.1 ps (``runs/hold_shift.rst``), so the flat 15 ps is several times what
-routing takes from most kinds. In the project's own OpenSTA sessions in shift mode, no rising
+mux, which no delay can mend. In the project's own OpenSTA sessions in shift mode, no rising
 ``scan_clk`` edge passes a clock gate whose SE is held at 1, so only the registers outside the
 unit gates have shift-mode hold checks there. Sign-off times every register.
-
 
 Planned and measured figures
 ----------------------------

@@ -8,8 +8,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
                                 -root_buf BUFx12f_ASAP7_75t_L
-# routing took 8 to 14 ps of hold from the placement estimate at FF in runs f02 to f05, so
-# the repair before routing keeps 15 ps and the routed ECO mends the rest
+# hold margins of the repair before routing, in ps, by endpoint kind and corner (flow/hold.tcl):
+# the route ECO's 5 ps, plus the shift from the placement estimate to the extracted slack at the
+# 5th percentile of the worst of runs f08 to f11 and the spread of that percentile between them
+# (specification, Hold repair); the input ports keep 15 ps of their own
+export HOLD_MARGINS_FAST      = hop 7 register 11 register_file 14 output 19 input 15
+export HOLD_MARGINS_SLOW      = hop 8 register 16 register_file 14 output 19 input 15
+# the balance between the trees counts the endpoints under 15 ps (flow/clock_balance.tcl)
 export HOLD_SLACK_MARGIN      = 15
 export MIN_CLK_ROUTING_LAYER  = M5
 

@@ -585,8 +585,9 @@ foreach line $balance_lines {
 set report [concat $report $balance_lines [report_trees "trees with the register files and the groups balanced, slow corner, ps"]]
 
 # scan chains
-# SCAN_REORDER=1 reorders each chain within itself once the tree is built (flow/scan_reorder.tcl)
-if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER) eq "1"} {
+# each chain is reordered within itself once the tree is built (flow/scan_reorder.tcl);
+# SCAN_REORDER=0 keeps the chains as global placement stitched them, for tries
+if {![info exists ::env(SCAN_REORDER)] || $::env(SCAN_REORDER) ne "0"} {
   source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
   set reorder_lines [reorder_chains]
   foreach line $reorder_lines {

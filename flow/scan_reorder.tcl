@@ -1,6 +1,6 @@
 # Scan chains reordered after the clock tree, each within the chain that global placement
 # stitched, so that membership, domain and length stay as the floorplan check found them.
-# Sourced by flow/cts.tcl when SCAN_REORDER is 1, after the balance and before hold repair.
+# Sourced by flow/cts.tcl after the balance and before hold repair, unless SCAN_REORDER is 0.
 
 proc chain_loads {net} {
   set loads {}
@@ -77,9 +77,26 @@ proc walk_from {flops point} {
   return $order
 }
 
+# a flop's clock arrival at FF, from the tree stage's map of pins
+proc fast_arrival {flop} {
+  set iterm [$flop findITerm CLK]
+  if {![dict exists $::sta_pins [$iterm getName]]} {
+    map_pins
+  }
+  return [scene_arrival [dict get $::sta_pins [$iterm getName]] fast]
+}
+
 proc reorder_chains {} {
   set block [ord::get_db_block]
   set lines {}
+  set head_lines {}
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+      lappend arrivals [fast_arrival $inst]
+    }
+  }
+  set ::scan_reference [expr {[tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals]}]
   set hops_before 0
   set hops_after 0
   for {set index 0} {$index < 8} {incr index} {
@@ -106,18 +123,51 @@ proc reorder_chains {} {
       utl::error FLW 992 "Chain $index does not reach scan_out\[$index\]."
     }
 
-    # leaf groups, visited from the one nearest the head's input, each walked from its entry
+    # the head: the scan_in data arrive at the mean register arrival (the scan constraints'
+    # reference), so the head is the flop with the earliest arrival at FF among the chain's flops
+    # within 20 um of the flop nearest the port, which keeps the port's wire short
+    set port_box [$port getBBox]
+    set port_point [list [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+      [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+    set nearest [tcl::mathfunc::min {*}[lmap flop $flops {distance $port_point [centre $flop]}]]
+    set reach [expr {$nearest + 20 * [$block getDbUnitsPerMicron]}]
+    set old_head [lindex $flops 0]
+    set head $old_head
+    set head_arrival [fast_arrival $head]
+    foreach flop $flops {
+      if {[distance $port_point [centre $flop]] <= $reach} {
+        set arrival [fast_arrival $flop]
+        if {$arrival < $head_arrival} {
+          set head $flop
+          set head_arrival $arrival
+        }
+      }
+    }
+    lappend head_lines [format "  scan chain %d head: %s at %.1f ps (FF), before %s at %.1f ps; scan_in reference %.1f ps, budget %+.1f ps" \
+      $index [$head getName] $head_arrival [$old_head getName] [fast_arrival $old_head] $::scan_reference \
+      [expr {$::scan_reference - $head_arrival}]]
+
+    # leaf groups, visited from the head's, each walked from its flop nearest the last one
     set groups [dict create]
     foreach flop $flops {
-      dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+      if {$flop ne $head} {
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+      }
     }
+    set head_group [[[$head findITerm CLK] getNet] getName]
     foreach previous [lrange $flops 0 end-1] next [lrange $flops 1 end] {
       if {[[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} {
         incr hops_before
       }
     }
-    set point [centre [lindex $flops 0]]
-    set order {}
+    set point [centre $head]
+    set order [list $head]
+    if {[dict exists $groups $head_group]} {
+      set walk [walk_from [dict get $groups $head_group] $point]
+      lappend order {*}$walk
+      set point [centre [lindex $walk end]]
+      dict unset groups $head_group
+    }
     set left [dict keys $groups]
     while {[llength $left] > 0} {
       set best 0
@@ -138,6 +188,9 @@ proc reorder_chains {} {
       set walk [walk_from [dict get $groups $name] $point]
       lappend order {*}$walk
       set point [centre [lindex $walk end]]
+    }
+    if {[llength $order] != [llength $flops]} {
+      utl::error FLW 989 "Chain $index: [llength $order] flops reordered of [llength $flops]."
     }
     foreach previous [lrange $order 0 end-1] next [lrange $order 1 end] {
       if {[[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} {
@@ -160,5 +213,6 @@ proc reorder_chains {} {
       [llength $order] [dict size $groups]]
   }
   lappend lines "  scan hops between leaf groups: $hops_before before, $hops_after after"
+  lappend lines {*}$head_lines
   return $lines
 }

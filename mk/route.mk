@@ -2,12 +2,12 @@ ORFS_ROUTE := $(subst /flow/config.mk,/flow/config_route.mk,$(ORFS))
 route_settings = $(shell sed -n '/^# $(1)$$/,/^$$/p' flow/config_route.mk)
 
 # the clock tree starts from the variant's placed database, which is built first if it is missing
-# CLOCK_BALANCE, SCAN_REORDER and HOLD_HOP_MARGIN are options of the tree stage's tries, unset in
-# the release flow, and enter the stage hash when set
+# CLOCK_BALANCE and SCAN_REORDER are options of the tree stage's tries, unset in the release flow,
+# and enter the stage hash when set
 PLACED_HASH      := $(firstword $(shell cat $(RESULTS_DIR)/3_place.odb 2>/dev/null | sha256sum))
 CTS_HASH         := $(call hash,flow/cts_prepare.tcl flow/test_distribution.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan_reorder.tcl flow/electrical.tcl \
                       flow/hold.tcl flow/setup.tcl flow/parasitics.tcl,\
-                      $(PLACED_HASH) $(call route_settings,clock tree) $(CLOCK_BALANCE) $(SCAN_REORDER) $(HOLD_HOP_MARGIN))
+                      $(PLACED_HASH) $(call route_settings,clock tree) $(CLOCK_BALANCE) $(SCAN_REORDER))
 GLOBALROUTE_HASH := $(call hash,flow/route_report.tcl,$(CTS_HASH) $(call route_settings,routing))
 # detailed routing runs on a fixed twelve threads, with nothing else running beside it
 ROUTE_CORES      := 12
