@@ -22,26 +22,67 @@ proc chain_loads {net} {
   return $loads
 }
 
-# the pin on a flop's QN net that leads to scan_out, directly or through buffers
+# the pin that moves to the new last flop: walking back from the scan_out port through buffers
+# towards the last flop's QN net, the last pin before a net that has any other load, so that
+# only the port's own branch moves and no functional load changes its driver (in try h09 the tail
+# was the first buffer on the QN net, which also drove a functional gate, and
+# packets/pkt_out_data[18] lost that load's source); "" if the port is not reached from the net
 proc tail_load {net port_name} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $port_name} {
-      return $bterm
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set pin $port
+  set current [$port getNet]
+  set moving 1
+  while {$current ne $net} {
+    if {$current eq "NULL" || [$current getFirstOutput] eq "NULL"} {
+      return ""
+    }
+    set driver [[$current getFirstOutput] getInst]
+    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    if {$moving && [sink_count $current] != 1} {
+      set moving 0
+    }
+    if {$moving} {
+      set pin [$driver findITerm A]
+    }
+    set current [[$driver findITerm A] getNet]
+  }
+  return $pin
+}
+
+proc sink_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
     }
   }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+  return $count
+}
+
+# every net from the pin to the scan_out port has that path as its only load
+proc scan_only {pin port_name} {
+  if {[string match *dbBTerm $pin]} {
+    return [expr {[$pin getName] eq $port_name}]
+  }
+  set net [[[$pin getInst] findITerm Y] getNet]
+  while {$net ne "NULL" && [sink_count $net] == 1} {
+    if {[llength [$net getBTerms]] == 1} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq $port_name}]
     }
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && [tail_load $output $port_name] ne ""} {
-        return $iterm
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next $iterm
       }
     }
+    if {![regexp {^(BUF|HB)} [[[$next getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$next getInst] findITerm Y] getNet]
   }
-  return ""
+  return 0
 }
 
 proc centre {inst} {
@@ -121,6 +162,10 @@ proc reorder_chains {} {
     set tail [tail_load [[[lindex $flops end] findITerm QN] getNet] "scan_out\[$index\]"]
     if {$tail eq ""} {
       utl::error FLW 992 "Chain $index does not reach scan_out\[$index\]."
+    }
+    if {![scan_only $tail "scan_out\[$index\]"]} {
+      utl::error FLW 988 "Chain $index: the pin that would move to the new last flop,\
+[$tail getName], also drives functional loads."
     }
 
     # the head: the scan_in data arrive at the mean register arrival (the scan constraints'

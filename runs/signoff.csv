@@ -2,7 +2,7 @@ name,figure,value
 bisha_dpd,bench_actuator_latency,18
 bisha_dpd,bench_lms_cycles,512
 bisha_dpd,bench_samples_per_kcycle,1000
-bisha_dpd,cell_area_um2,8247.5
+bisha_dpd,cell_area_um2,7968.25
 bisha_dpd,core_area_um2,16313.2
 bisha_dpd,die_area_um2,17006.8
 bisha_dpd,excepted_endpoints,839
