@@ -9,7 +9,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -appl
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
                                 -root_buf BUFx12f_ASAP7_75t_L
 # hold margins of the repair before routing, in ps, by endpoint kind and corner (flow/hold.tcl):
-# the route ECO's 5 ps, plus the shift from the placement estimate to the extracted slack at the
+# the 5 ps of the route ECO, plus the shift from the placement estimate to the extracted slack at the
 # 5th percentile of the worst of runs f08 to f11 and the spread of that percentile between them
 # (specification, Hold repair); the input ports keep 15 ps of their own
 export HOLD_MARGINS_FAST      = hop 7 register 11 register_file 14 output 19 input 15
