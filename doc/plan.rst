@@ -651,7 +651,11 @@ for hold; the leaf groups of the tree are then visited from the head's, the
 nearest group next, and each group is walked from its flop nearest the last one, so
 that a hop stays within one leaf group where it can. The tree-stage report
 (``cts_clocks.txt``) gives each chain's head, its arrival at FF and its budget
-against the reference. The chains invert, because SDFH has only a QN output. The clock gates on the LMS,
+against the reference. The restitch moves only SI pins and, at the chain's tail, the pin
+of the ``scan_out`` branch: walking back from the port through buffers, the last pin before
+a net with any other load, so that no functional load changes its driver; the stage stops
+(FLW 988) if the pin to move reaches anything but the port. The chains invert, because SDFH
+has only a QN output. The clock gates on the LMS,
 capture and packet logic are ``clock_gate`` wrappers whose test enable is
 ``scan_en``. The divider gates take ``test_mode`` as their test enable. Each gate's
 enable is built from register outputs, because the gate's clock pin sits at the
@@ -1448,6 +1452,51 @@ reach and by the session that inserted them. In release 1.2 (run f11) they were:
      - 0
      - 0
 
+With the margins by kind and the chains reordered after the tree (run f12, release 1.3) they
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint kind
+     - tree stage, FF
+     - tree stage, SS
+     - route ECO, FF
+     - route ECO, SS
+   * - scan hop (SI pin fed by a flop)
+     - 133
+     - 0
+     - 6
+     - 0
+   * - register data pin
+     - 378
+     - 0
+     - 1
+     - 0
+   * - register-file input
+     - 129
+     - 0
+     - 0
+     - 0
+   * - ``scan_in`` chain head
+     - 6
+     - 0
+     - 1
+     - 0
+   * - other input port
+     - 192
+     - 0
+     - 0
+     - 0
+
+846 in all against 4,029. The reorder alone, with the flat 15 ps, gave 2,990 at the tree stage
+on the same placed database (try h07, ``runs/h08.rst``), so it saved 1,034 of f11's 4,024, and
+the margins by kind with the head chosen against the ``scan_in`` reference saved 2,152 more.
+The register data pins gained 168: a buffer that f11's repair placed on a flop's output net
+ahead of both its SI branch and its functional loads counted as a scan hop there. The route ECO
+then found at FF three endpoints below zero on the extracted wires, the worst a scan hop at
+-3.9 ps and the head of chain 3 at -1.8 ps, and mended them with 8 buffers (``runs/f12.rst``).
+
 The repair at SS in the tree stage finds one endpoint, the ``test_mode`` check at the root
 mux, which no delay can mend. In the project's own OpenSTA sessions in shift mode, no rising
 ``scan_clk`` edge passes a clock gate whose SE is held at 1, so only the registers outside the
@@ -1507,36 +1556,41 @@ run that measures it.
      - r04
    * - insertion delay and skew, each clock
      - as in *Clock trees*
-     - 330.2 / 393.5 / 355.9 ps, skew 56.0 / 75.3 / 57.9 ps at SS
-     - f11
+     - 328.8 / 388.7 / 356.6 ps, skew 56.7 / 69.6 / 59.1 ps at SS
+     - f12
    * - hold buffers on macro inputs
      - one or two per input
-     - 163 buffers reaching 205 register-file inputs
-     - f11
+     - 129 buffers reaching 204 register-file inputs
+     - f12
+   * - hold buffers in all
+     - at most 4,400; project target for release 1.3 at most 2,000
+     - 846 (838 at the tree stage, 8 in the route ECO)
+     - f12
    * - SLVT share of cells
      - at most 28%
      - 0.1%
      - r04
    * - power, workload
      - 51.0 mW allowance
-     - not run
-     -
+     - 56.5 mW at SS, 37.6 mW of it in the register files' Liberty figures; over the grid
+       plan's allowance, which the IR drop check below still meets
+     - f12
    * - static IR drop, each rail
      - at most 2.5%
-     - not run
-     -
+     - 1.58% (9.9 mV)
+     - f12
    * - output samples per 1,000 ``clk_dpd`` cycles
      - 1,000
-     - not run
-     -
+     - 1,000
+     - f12 (bench ``workload``)
    * - actuator latency
      - as in the interface specification
-     - not run
-     -
+     - 18 cycles
+     - f12 (bench ``workload``)
    * - ``PASS_CYCLES`` (``lms_cycles``) at ``TAPS`` = 2
      - 512
-     - not run
-     -
+     - 512
+     - f12 (bench ``workload``)
 
 
 Changes from the plan

@@ -523,14 +523,20 @@ Each script was run once on a bad input, kept in ``build/checks``.
      - scratch copy of the routed database of run f11 with the clock pin of the 100th
        flop of chain 3 moved onto a ``clk_obs`` leaf net
      - FAIL, ``chain 3: 876 flops, clock clk_dpd, clk_obs``
+   * - ``scan_only`` in ``flow/scan_reorder.tcl`` (the FLW 988 guard of the reorder), by
+       ``tests/scan_reorder/tail_guard.tcl``
+     - placed database of try h09, the tail pin of chain 7 taken by the rule before commit
+       ``6bad5d3`` (the first buffer on the last flop's QN net that leads to ``scan_out[7]``)
+     - false for ``load_slew5111/A``, whose output also drives ``packets/_1872_``; true for
+       the tail that the current rule takes on each of the eight chains
 
 Results on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make -k checks-routed`` inside ``make signoff`` of run f11 (a clean clone of commit
-``d35d3d1``, release 1.2), with the parasitics that the flow extracted; the full lines are in
-``runs/f11.rst``, and those of f02 to f10 in their records. The cross-ratio table of f11 is
-``runs/f11_cross_ratio.rst``, written by ``scripts/cross_ratio_table.tcl``.
+``make -k checks-routed`` inside ``make signoff`` of run f12 (a clean clone of commit
+``4b52adb``, release 1.3), with the parasitics that the flow extracted; the full lines are in
+``runs/f12.rst``, and those of f02 to f11 in their records. The cross-ratio table of f12 is
+``runs/f12_cross_ratio.rst``, written by ``scripts/cross_ratio_table.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -538,32 +544,32 @@ Results on the routed database
    * - check
      - result
    * - scan shift
-     - PASS. Eight chains, 6,662 flops, 128 bits through each
+     - PASS. Eight chains, 6,662 flops, 128 bits through each, on the chains as reordered after
+       the tree
    * - four-state
      - PASS. ``clk_obs`` first rises at ``clk_dpd`` edge 5 and ``clk_cfg`` at edge 7, and every
        divider gate copy follows the first
    * - clock report, SS
-     - PASS. Insertion 330.2 / 393.5 / 355.9 ps over every sink (limits 340 / 410 / 410), skew
-       56.0 / 75.3 / 57.9 ps (limit 80), every tree offset within its bound (the nearest
-       ``clk_obs`` to ``clk_dpd``, 74.2 ps against 80); all 12 register-file clock pins 52.5 to
-       97.2 ps ahead of their flops (10 to 150)
+     - PASS. Insertion 328.8 / 388.7 / 356.6 ps over every sink (limits 340 / 410 / 410), skew
+       56.7 / 69.6 / 59.1 ps (limit 80), every tree offset within its bound (the nearest
+       ``clk_obs`` to ``clk_dpd``, 67.4 ps against 80); all 12 register-file clock pins 51.9 to
+       93.8 ps ahead of their flops (10 to 150)
    * - clock report, FF
-     - PASS. Insertion 210.8 / 246.1 / 220.1 ps, skew 40.0 / 51.8 / 41.0 ps, tree offsets within
-       their bounds; register-file pins 23.5 to 56.5 ps ahead
+     - PASS. Insertion 203.7 / 245.5 / 220.4 ps, skew 34.8 / 52.7 / 42.4 ps, tree offsets within
+       their bounds; register-file pins 23.3 to 54.1 ps ahead
    * - SLVT share
-     - PASS. 155 of 61,125 standard cells (0.25%)
+     - PASS. 152 of 57,949 standard cells (0.26%)
    * - starting utilization, aspect ratio
      - PASS. 54.38% with the taps, 3.984 : 1
    * - cross-ratio table
-     - PASS. All 36 figures positive: least setup +2.2 ps (``clk_dpd`` to ``clk_dpd`` at SS),
-       least hold +6.9 ps (``clk_obs`` to ``clk_obs`` at FF); every pair has paths
+     - PASS. All 36 figures positive: least setup +2.4 ps (``clk_dpd`` to ``clk_dpd`` at SS),
+       least hold +5.2 ps (``clk_obs`` to ``clk_obs`` at FF); every pair has paths
    * - hold buffers
-     - PASS. Each repair session's count equals its log's: 4,024 at the tree stage at FF, 0 at
-       SS, 4 and 1 in the route ECO at FF and SS; 3,452 of the 4,029 on scan hops
+     - PASS. Each repair session's count equals its log's: 838 at the tree stage at FF, 0 at
+       SS, 8 and 0 in the route ECO at FF and SS; 139 of the 846 on scan hops
    * - scan chains, routed
-     - PASS, run after the release with ``make check-chains-routed`` on f11's routed database
-       (the target came later than commit ``d35d3d1``): chains of 876 flops (four) on
-       ``clk_dpd``, 833, 833 and 834 on ``clk_obs`` and 658 on ``clk_cfg``, every scan flop on
-       a chain, 18 ``clk_obs`` and 5 ``clk_cfg`` divider copies named in the constraints
+     - PASS: chains of 876 flops (four) on ``clk_dpd``, 833, 833 and 834 on ``clk_obs`` and 658
+       on ``clk_cfg``, every scan flop on a chain, 18 ``clk_obs`` and 5 ``clk_cfg`` divider
+       copies named in the constraints
 
 ``make signoff`` runs these after ``signoff run`` on a build from the committed files.

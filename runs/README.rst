@@ -282,13 +282,44 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 8,198
      - 54.2% / 56.6%
      - 58,159 / 61,125
+   * - h09
+     - 2
+     - GDS, ``make signoff`` of the tree stage with margins per endpoint kind and the chains
+       reordered (commit ``de78682``); ``SIGNOFF FAIL`` on equivalence and gate simulation, a
+       functional load moved at a chain's tail (``h09.rst``)
+     - +1.9 / 0
+     - 
+     - 
+     - +5.1
+     - 0
+     - 0 (router); DRC check passes
+     - 7,968
+     - 54.2% / 55.2%
+     - 58,159 / 57,951
+   * - f12
+     - 2
+     - GDS, ``make signoff`` on a clean clone of ``4b52adb``, the release run of release 1.3;
+       ``SIGNOFF PASS``
+     - +2.4 / 0
+     - +113.5 / 0
+     - +520.9 / 0
+     - +5.2
+     - 0
+     - 0 (router); DRC check passes
+     - 7,968
+     - 54.2% / 55.2%
+     - 58,159 / 57,949
 
 Hold repair before routing, at FF with a 15 ps margin from f07 on and 10 ps before, inserted
 2,646 buffers for 1,314 endpoints in f04, 2,615 for 1,323 in f05, 5,253 for 3,657 in f07,
 4,118 for 3,598 in f08, 4,156 for 3,595 in f09, 4,066 for 3,603 in f10 and 4,024 for 3,472 in
 f11. The route ECO added 4 in f10 and 5 in f11. By kind in f11 (``scripts/hold_buffers.tcl``):
 3,452 on scan hops, 211 at register data pins, 163 at register-file inputs, 11 on ``scan_in``
-chain heads and 192 on other input ports.
+chain heads and 192 on other input ports. From h09 on the repair before routing gives each endpoint
+kind a margin of its own at each corner (specification, *Hold repair*) after the chains are
+reordered: 838 buffers for 736 endpoints at the tree stage and 8 in the route ECO in f12, 139 of
+them on scan hops, 379 at register data pins, 129 at register-file inputs, 7 on ``scan_in`` chain
+heads and 192 on other input ports.
 
 Records: ``r01.rst`` (the first count, constant rows in the compressor trees), ``r02.rst`` (the
 first placement, the ``test_mode`` budget), ``r03.rst`` (the index unit at the wrong end),
@@ -307,14 +338,15 @@ trees, stopped at sign-off by a naming fault), ``f09.rst`` (the second, with
 ``f09_cross_ratio.rst``, failed equivalence on the LMS table's clock pins), ``f10.rst`` (the release
 run of release 1.1, with ``f10_routed.png``, ``f10_clock_tree.png`` and ``f10_cross_ratio.rst``),
 ``h04.rst`` (the tries h01 to h06 of the balance from the crossing paths, with the latency budget
-``clock_budget.rst`` from ``clock_segments.csv``), ``f11.rst`` (the release run of release 1.2, the
-current result, with ``f11_routed.png``, ``f11_clock_tree.png`` and ``f11_cross_ratio.rst``),
+``clock_budget.rst`` from ``clock_segments.csv``), ``f11.rst`` (the release run of release 1.2, with ``f11_routed.png``, ``f11_clock_tree.png`` and ``f11_cross_ratio.rst``),
 ``hold_shift.rst`` (hold slack from the tree stage to the routed block per endpoint kind in f08 to
-f11), ``h08.rst`` (the tries h07 and h08 of chains reordered after the tree and a scan-hop margin). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
+f11), ``h08.rst`` (the tries h07 and h08 of chains reordered after the tree and a scan-hop margin), ``h09.rst`` (the first build with the margins per endpoint kind and the reordered chains, whose
+reorder moved a functional load), ``f12.rst`` (the release run of release 1.3, the current result,
+with ``f12_routed.png``, ``f12_clock_tree.png`` and ``f12_cross_ratio.rst``). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
 
 The DRC check of ``signoff run`` runs the kit's deck on a sample of the die's windows (37 of 182
-in runs f02 to f11) and leaves out rules that stock blocks also break (16,564 markers in 17
+in runs f02 to f12) and leaves out rules that stock blocks also break (16,564 markers in 17
 rules in f02, 35,664 in 16 rules in f05, 35,157 in 16 rules in f07, 35,084 in f08, 35,088 in f09,
-35,172 in f10 and 35,173 in f11, read
+35,172 in f10, 35,173 in f11, 35,174 in h09 and 35,121 in f12, read
 from its notes);
 "DRC check passes" above means that check's verdict, not a clean run of the deck on the whole die.
