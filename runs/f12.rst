@@ -257,6 +257,7 @@ Weaknesses
   more by itself if routing moves.
 - Chain 6's head budget is -23.4 ps: no ``clk_obs`` flop near its port is clocked before the
   ``scan_in`` reference, so the input kind's margin buys the delay there.
-- The margins were derived from runs f08 to f11, whose chains were not reordered; the shifts of
-  the reordered chains (f12's ECO found the head of chain 3 and a scan hop below zero at FF) have not
-  yet been measured into ``runs/hold_shift.rst``.
+- The margins were derived from runs f08 to f11, whose chains were not reordered. Measured on
+  f12 after the release (``runs/hold_shift.rst``, *Release 1.3*), the 5th-percentile shifts lie
+  within those figures except at the two timed ``scan_in`` heads at FF (-8.5 ps against -6.0 to
+  -4.0), which the input kind's kept 15 ps still covers.

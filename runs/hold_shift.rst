@@ -132,6 +132,36 @@ SS). Register-file inputs at FF reach -5.3 ps, and the output ports and chain he
 to 21.5 ps (f08, register data at FF), so a margin set from the 5th percentile leaves about one
 endpoint in twenty of the window to the route ECO.
 
+Release 1.3 (run f12)
+---------------------
+
+After the margins were set from f08 to f11, the script ran on f12 (``release_build6``), whose
+chains are reordered after the tree and whose tree stage repairs to the margins per kind. The
+window is still 40 ps around 15 ps. Figures in ps, window / mean / p5 / min, and the least
+routed slack of the kind; logs ``/var/cache/bisha_dpd/holdshift/f12_SS.log`` and
+``f12_FF.log``::
+
+   corner mode   kind                  window   mean    p5     min  least routed
+   FF     func   scan hop (SI)           6651   -0.1   -1.2  -14.6    5.2
+   FF     func   register D/SE           4682   +0.3   -2.6  -15.2    5.9
+   FF     func   register-file input      320   +4.0   -3.9   -6.4    9.1
+   FF     func   output port                1   -0.9   -0.9   -0.9   53.3
+   FF     shift  scan hop (SI)           3275   -0.1   -1.2  -14.6    6.8
+   FF     shift  scan_in head (SI)          2   -6.0   -8.5   -8.5   10.8
+   FF     shift  register D/SE           1972   -0.1   -2.0  -12.2    9.9
+   FF     shift  register-file input       24   +1.0   -2.7   -2.7   14.9
+   SS     func   scan hop (SI)           5669   -0.1   -1.5  -12.2   24.1
+   SS     func   register D/SE            546   +0.7   -3.0  -11.2   28.3
+   SS     shift  scan hop (SI)           2783   -0.1   -1.4   -7.5   25.5
+   SS     shift  scan_in head (SI)          1   +2.9   +2.9   +2.9   40.9
+   SS     shift  register D/SE            302   -0.7   -3.0   -5.9   33.0
+
+Every 5th percentile of f12 lies within the worst of f08 to f11 from which the margins were
+taken (scan hops -1.2 and -1.5 against -1.9 and -2.4, register data -2.6 and -3.0 against -3.7
+and -6.1, register-file inputs -3.9 against -5.3), except the two timed ``scan_in`` heads at FF in
+shift mode, at -8.5 ps against -6.0 to -4.0; with the route ECO's 5 ps that is 13.5 ps, inside the
+input kind's 15 ps. The heads are the endpoints whose margin was kept rather than derived.
+
 What the figures do not cover
 -----------------------------
 

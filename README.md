@@ -75,8 +75,10 @@ Open items:
   two- and four-cycle timing at the `fb_*` and `pkt_*` ports (`doc/integration.rst`).
 - Setup at SS is +2.4 ps after the route ECO mended -7.3 ps, and hold at FF +5.2 ps, the route
   ECO's margin; both are met with little margin (`runs/f12.rst`, *Weaknesses*).
-- The hold margins come from runs whose chains were not reordered; the shift of the reordered
-  chains is not yet measured, and chain 6's head stands 23.4 ps after the `scan_in` reference
+- The hold margins come from runs whose chains were not reordered. Measured on f12 after the
+  release, every kind's shift lies within the figures the margins were set from, except the two
+  timed `scan_in` heads at FF (-8.5 ps, inside the input kind's 15 ps with the ECO's 5;
+  `runs/hold_shift.rst`). Chain 6's head stands 23.4 ps after the `scan_in` reference
   (`runs/f12.rst`).
 - The starting means printed by the skew step of the tree stage can be off, which affects only a
   group that keeps no cell (`runs/f11.rst`).
