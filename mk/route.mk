@@ -1,19 +1,19 @@
-ORFS_ROUTE := $(subst /flow/config.mk,/flow/config_route.mk,$(ORFS))
-route_settings = $(shell sed -n '/^# $(1)$$/,/^$$/p' flow/config_route.mk)
+ORFS_ROUTE := $(subst /$(FLOW_CONFIG),/$(ROUTE_CONFIG),$(ORFS))
+route_settings = $(shell sed -n '/^# $(1)$$/,/^$$/p' flow/config_route.mk $(VARIANT_FILES))
 
 # the clock tree starts from the variant's placed database, which is built first if it is missing
 # CLOCK_BALANCE and SCAN_REORDER are options of the tree stage's tries, unset in the release flow,
 # and enter the stage hash when set
 PLACED_HASH      := $(firstword $(shell cat $(RESULTS_DIR)/3_place.odb 2>/dev/null | sha256sum))
-CTS_HASH         := $(call hash,flow/cts_prepare.tcl flow/test_distribution.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan_reorder.tcl flow/electrical.tcl \
-                      flow/hold.tcl flow/setup.tcl flow/parasitics.tcl,\
+CTS_HASH         := $(call hash,$(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/test_distribution.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/electrical.tcl \
+                      $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/parasitics.tcl,\
                       $(PLACED_HASH) $(call route_settings,clock tree) $(CLOCK_BALANCE) $(SCAN_REORDER))
-GLOBALROUTE_HASH := $(call hash,flow/route_report.tcl,$(CTS_HASH) $(call route_settings,routing))
+GLOBALROUTE_HASH := $(call hash,$(FLOW_DIR)/route_report.tcl,$(CTS_HASH) $(call route_settings,routing))
 # detailed routing runs on a fixed twelve threads, with nothing else running beside it
 ROUTE_CORES      := 12
-ROUTE_HASH       := $(call hash,flow/route_eco.tcl,$(GLOBALROUTE_HASH) $(ROUTE_CORES))
-FINAL_HASH       := $(call hash,flow/upper_layer_rc.tcl flow/final_image.py flow/routed_image.tcl \
-                      flow/routed_image.py,$(ROUTE_HASH))
+ROUTE_HASH       := $(call hash,$(FLOW_DIR)/route_eco.tcl,$(GLOBALROUTE_HASH) $(ROUTE_CORES))
+FINAL_HASH       := $(call hash,$(FLOW_DIR)/upper_layer_rc.tcl $(FLOW_DIR)/final_image.py $(FLOW_DIR)/routed_image.tcl \
+                      $(FLOW_DIR)/routed_image.py,$(ROUTE_HASH))
 SIGNOFF_OUT      ?= build/signoff/full
 PYTHON_EXE       ?= python3
 
@@ -26,10 +26,10 @@ PYTHON_EXE       ?= python3
 cts: $(if $(wildcard $(RESULTS_DIR)/3_place.odb),,place)
 	$(call stage,cts,$(CTS_HASH),$(RESULTS_DIR)/4_cts.odb,\
 	  $(ORFS_ROUTE) do-4_1_cts do-4_cts && \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/electrical.tcl RUN_LOG_NAME_STEM=4_2_electrical && \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast && \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_slow CORNERS=slow && \
-	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/setup.tcl RUN_LOG_NAME_STEM=4_3_setup)
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/$(FLOW_DIR)/electrical.tcl RUN_LOG_NAME_STEM=4_2_electrical && \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/$(FLOW_DIR)/hold.tcl RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast && \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/$(FLOW_DIR)/hold.tcl RUN_LOG_NAME_STEM=4_2_hold_slow CORNERS=slow && \
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(PROJECT_ROOT)/$(FLOW_DIR)/setup.tcl RUN_LOG_NAME_STEM=4_3_setup)
 
 # detailed routing is started only after the global route's overflow and timing are read
 globalroute: cts
@@ -44,10 +44,10 @@ final: route
 	$(call stage,final,$(FINAL_HASH),$(RESULTS_DIR)/6_final.gds,\
 	  $(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	  klayout -zz -rd gds_path=$(RESULTS_DIR)/6_final.gds -rd png_path=$(REPORTS_DIR)/routed.png \
-	    -rd width=1400 -rd height=380 -r flow/final_image.py && \
+	    -rd width=1400 -rd height=380 -r $(FLOW_DIR)/final_image.py && \
 	  ROUTED_ODB=$(RESULTS_DIR)/6_final.odb IMAGE_DIR=$(REPORTS_DIR)/routed_image \
-	    openroad -exit -no_init -threads 2 flow/routed_image.tcl && \
-	  $(PYTHON_EXE) flow/routed_image.py --data $(REPORTS_DIR)/routed_image \
+	    openroad -exit -no_init -threads 2 $(FLOW_DIR)/routed_image.tcl && \
+	  $(PYTHON_EXE) $(FLOW_DIR)/routed_image.py --data $(REPORTS_DIR)/routed_image \
 	    --routed $(REPORTS_DIR)/routed_units.png --clock $(REPORTS_DIR)/clock_tree.png)
 
 signoff-full: final

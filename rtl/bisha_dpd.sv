@@ -1,5 +1,11 @@
+// the tap count is a parameter of the top; a build configuration chooses it by the define
+// BISHA_DPD_TAPS (2 when the define is absent)
+`ifndef BISHA_DPD_TAPS
+`define BISHA_DPD_TAPS 2
+`endif
+
 module bisha_dpd #(
-  parameter int TAPS = 2
+  parameter int TAPS = `BISHA_DPD_TAPS
 ) (
   input         clk_dpd,
   input         scan_clk,
