@@ -1,4 +1,5 @@
-CHECKS_DIR     := $(PROJECT_ROOT)/build/checks
+# the base's checks keep build/checks, and the derivative's go beside it, so that both can run at once
+CHECKS_DIR     := $(PROJECT_ROOT)/build/checks$(if $(filter-out base,$(CONFIG)),-$(CONFIG))
 CHECK_THREADS  := 4
 FLOORPLAN_ODB  := $(RESULTS_DIR)/2_floorplan.odb
 PLACED_ODB     := $(RESULTS_DIR)/3_place.odb
@@ -10,7 +11,7 @@ ROUTED_SPEF    := $(RESULTS_DIR)/6_final.spef
 # $(1) script, $(2) log name, $(3) environment
 define openroad_check
 	@mkdir -p $(dir $(CHECKS_DIR)/$(2))
-	cd $(PROJECT_ROOT) && env FLOW_HOME=$(FLOW_HOME) $(3) \
+	cd $(PROJECT_ROOT) && env FLOW_HOME=$(FLOW_HOME) CONFIG_TAPS=$(CONFIG_TAPS) $(3) \
 	  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/$(1) 2>&1 | tee $(CHECKS_DIR)/$(2).log | \
 	  sed -n '/^\(PASS\|FAIL\|Error\|corner\|signal\|SS \|FF \)/p' || \
 	  { echo "FAIL $(2): see $(CHECKS_DIR)/$(2).log"; exit 1; }
@@ -30,10 +31,12 @@ $(CHECKS_DIR)/placed/netlist.v: FORCE
 	$(call openroad_check,write_netlist.tcl,placed/netlist,ODB=$(PLACED_ODB) NETLIST=$@)
 
 check-scan-placed: $(CHECKS_DIR)/placed/netlist.v
-	cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim $< $(CHECKS_DIR)/placed/scan_shift
+	cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) CONFIG_TAPS=$(CONFIG_TAPS) scripts/scan_shift_sim $< \
+	  $(CHECKS_DIR)/placed/scan_shift
 
 check-four-state-placed: $(CHECKS_DIR)/placed/netlist.v
-	cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) scripts/four_state_netlist $< $(CHECKS_DIR)/placed/four_state
+	cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) CONFIG_TAPS=$(CONFIG_TAPS) scripts/four_state_netlist $< \
+	  $(CHECKS_DIR)/placed/four_state
 
 check-slvt-placed:
 	$(call openroad_check,slvt_share.tcl,placed/slvt_share,ODB=$(PLACED_ODB))
@@ -54,10 +57,11 @@ checks-routed: check-scan-routed check-four-state-routed check-clocks-routed che
   check-floorplan-routed check-cross-ratio-routed hold-buffers-routed check-chains-routed
 
 check-scan-routed:
-	cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim $(ROUTED_NETLIST) $(CHECKS_DIR)/routed/scan_shift
+	cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) CONFIG_TAPS=$(CONFIG_TAPS) scripts/scan_shift_sim $(ROUTED_NETLIST) \
+	  $(CHECKS_DIR)/routed/scan_shift
 
 check-four-state-routed:
-	cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) scripts/four_state_netlist $(ROUTED_NETLIST) \
+	cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) CONFIG_TAPS=$(CONFIG_TAPS) scripts/four_state_netlist $(ROUTED_NETLIST) \
 	  $(CHECKS_DIR)/routed/four_state
 
 # one target per corner, so that make -k runs both when one fails

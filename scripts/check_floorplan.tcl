@@ -1,4 +1,4 @@
-foreach name {CHECK_ODB SYNTH_ODB MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+foreach name {CHECK_ODB SYNTH_ODB MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CONFIG_TAPS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
   }
@@ -33,6 +33,20 @@ proc fail {text} {
 proc pass {text} {
   puts "pass $text"
 }
+
+# elaborated tap count
+# 2 x TAPS gain banks and one 128x64 macro per two taps besides the capture buffer
+set bank_count 0
+set table_count 0
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeregfile_32x46  { incr bank_count }
+    fakeregfile_128x64 { incr table_count }
+  }
+}
+set taps $::env(CONFIG_TAPS)
+set text "$bank_count gain banks and $table_count 128x64 macros for TAPS = $taps"
+if {$bank_count == 2 * $taps && $table_count == ($taps + 1) / 2 + 1} { pass $text } else { fail $text }
 
 # starting utilization
 # the synthesized netlist with each DFFHQN counted as its SDFH twin, over the placed core
@@ -165,6 +179,44 @@ if {[dict size $banks] == 0} {
   fail "no gain bank found"
 }
 
+# tap columns in tap order from west to east
+set column_edges {}
+foreach tap [lsort -integer [dict keys $banks]] {
+  set xs {}
+  dict for {parity macro} [dict get $banks $tap] {
+    lappend xs [[$macro getBBox] xMin] [[$macro getBBox] xMax]
+  }
+  lappend column_edges [list $tap [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+set ordered 1
+for {set index 1} {$index < [llength $column_edges]} {incr index} {
+  if {[lindex $column_edges $index 1] <= [lindex $column_edges [expr {$index - 1}] 2]} {
+    set ordered 0
+  }
+}
+set text "[llength $column_edges] tap columns [expr {$ordered ? {in} : {out of}}] tap order"
+if {$ordered} { pass $text } else { fail $text }
+
+# register-file row
+# capture buffer, then the master tables in index order, each flush with the north edge
+set row {}
+foreach macro $macros {
+  if {[[$macro getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend row [list [[$macro getBBox] xMin] [$macro getName] [[$macro getBBox] yMax]]
+  }
+}
+set names {}
+set flush 1
+foreach entry [lsort -integer -index 0 $row] {
+  lappend names [lindex $entry 1]
+  if {[$core yMax] - [lindex $entry 2] > round(0.1 * $dbu)} {
+    set flush 0
+  }
+}
+set expected [lsort -dictionary [lrange $names 1 end]]
+set text "register-file row from west: [join $names {, }]"
+if {[regexp {capture} [lindex $names 0]] && [lrange $names 1 end] eq $expected && $flush} { pass $text } else { fail $text }
+
 # pin sides
 set sides {
   {^in_}                                        top
@@ -210,6 +262,20 @@ foreach bterm [$block getBTerms] {
 }
 set text "$ports signal ports, $misplaced on the wrong edge"
 if {$misplaced == 0 && $ports > 0} { pass $text } else { fail $text }
+
+# output pins under the middle of the tap columns, beside the tap sum
+if {[llength $column_edges] > 0} {
+  set middle [expr {([lindex $column_edges 0 1] + [lindex $column_edges end 2]) / 2.0}]
+  set far 0.0
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^out_} [$bterm getName]]} {
+      set box [$bterm getBBox]
+      set far [expr {max($far, abs(([$box xMin] + [$box xMax]) / 2.0 - $middle))}]
+    }
+  }
+  set text [format "out_* pins within %.1f um of the middle of the tap columns" [um $far]]
+  if {[um $far] <= 15.5} { pass $text } else { fail $text }
+}
 
 # scan chains
 source [file join [file dirname [info script]] scan_chain_checks.tcl]

@@ -4,6 +4,34 @@ if {![file readable $::env(ODB)]} {
 }
 read_db $::env(ODB)
 
+# tap count
+# a database keeps no parameter, so TAPS is read from its register files, 2 * TAPS of 32x46 and
+# (TAPS + 1) / 2 + 1 of 128x64
+if {![info exists ::env(CONFIG_TAPS)] || $::env(CONFIG_TAPS) eq ""} {
+  puts "FAIL CONFIG_TAPS is not set"
+  exit 1
+}
+set taps $::env(CONFIG_TAPS)
+if {![regexp {^[1-9][0-9]*$} $taps]} {
+  puts "FAIL CONFIG_TAPS $taps is not a tap count"
+  exit 1
+}
+set macro_counts [dict create fakeregfile_32x46 0 fakeregfile_128x64 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_counts $master]} {
+    dict incr macro_counts $master
+  }
+}
+set wanted [list [expr {2 * $taps}] [expr {($taps + 1) / 2 + 1}]]
+set text "[dict get $macro_counts fakeregfile_32x46] fakeregfile_32x46 and\
+[dict get $macro_counts fakeregfile_128x64] fakeregfile_128x64"
+if {[dict values $macro_counts] ne $wanted} {
+  puts "FAIL [file tail $::env(ODB)] is not TAPS $taps: $text, where TAPS $taps has [join $wanted { and }]"
+  exit 1
+}
+puts "PASS [file tail $::env(ODB)] is TAPS $taps: $text, as configured"
+
 # tree
 # a leaf net of a built tree drives a few dozen flops, and without a tree the root buffer
 # and the gates drive thousands, so a clock net with more than 100 flops means no tree

@@ -1,3 +1,6 @@
+if {![info exists ::env(CONFIG_TAPS)] || ![string is integer -strict $::env(CONFIG_TAPS)]} {
+  error "CONFIG_TAPS is not set"
+}
 if {![file readable $::env(FLOORPLAN_ODB)]} {
   error "$::env(FLOORPLAN_ODB) cannot be read"
 }
@@ -15,6 +18,19 @@ proc judge {passed text} {
     incr failures
   }
 }
+
+# elaborated tap count
+set bank_count 0
+set table_count 0
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeregfile_32x46  { incr bank_count }
+    fakeregfile_128x64 { incr table_count }
+  }
+}
+set taps $::env(CONFIG_TAPS)
+judge [expr {$bank_count == 2 * $taps && $table_count == ($taps + 1) / 2 + 1}] \
+  "$bank_count gain banks and $table_count 128x64 macros for TAPS = $taps"
 
 # starting utilization
 # cells, taps and macros of the floorplan database, with its scan flops in place

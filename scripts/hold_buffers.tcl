@@ -8,7 +8,7 @@ proc fail {text} {
 }
 
 # inputs
-foreach name {ODB LOG_DIR} {
+foreach name {ODB LOG_DIR CONFIG_TAPS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -23,6 +23,30 @@ foreach path [list $odb $cts_odb $pre_odb] {
     fail "$path cannot be read"
   }
 }
+read_db $odb
+set block [ord::get_db_block]
+
+# tap count
+# a database keeps no parameter, so TAPS is read from its register files, 2 * TAPS of 32x46 and
+# (TAPS + 1) / 2 + 1 of 128x64
+set taps $::env(CONFIG_TAPS)
+if {![regexp {^[1-9][0-9]*$} $taps]} {
+  fail "CONFIG_TAPS $taps is not a tap count"
+}
+set macro_counts [dict create fakeregfile_32x46 0 fakeregfile_128x64 0]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_counts $master]} {
+    dict incr macro_counts $master
+  }
+}
+set wanted [list [expr {2 * $taps}] [expr {($taps + 1) / 2 + 1}]]
+set text "[dict get $macro_counts fakeregfile_32x46] fakeregfile_32x46 and\
+[dict get $macro_counts fakeregfile_128x64] fakeregfile_128x64"
+if {[dict values $macro_counts] ne $wanted} {
+  fail "[file tail $odb] is not TAPS $taps: $text, where TAPS $taps has [join $wanted { and }]"
+}
+puts "PASS [file tail $odb] is TAPS $taps: $text, as configured"
 
 set sessions {tree_fast tree_slow}
 if {$routed} {
@@ -107,8 +131,6 @@ proc stage_cells {path} {
 }
 
 set before [stage_cells $pre_odb]
-read_db $odb
-set block [ord::get_db_block]
 set present [hold_cells $block]
 set after_tree [expr {$routed ? [stage_cells $cts_odb] : $present}]
 set failures 0

@@ -55,6 +55,20 @@ module fourstate_tb;
     .scan_out(scan_out)
   );
 
+  // tap count
+  // taken from the register file, whose TAPS the identification register returns; a netlist run
+  // leaves CONFIG_TAPS undefined, because a netlist keeps no parameter
+`ifdef CONFIG_TAPS
+  initial begin
+    if (dut.packets.registers.TAPS != `CONFIG_TAPS) begin
+      $display("FOURSTATE FAIL: the RTL elaborated TAPS %0d, the configuration has TAPS %0d",
+               dut.packets.registers.TAPS, `CONFIG_TAPS);
+      $finish;
+    end
+    $display("TAPS %0d elaborated, as configured", dut.packets.registers.TAPS);
+  end
+`endif
+
   integer errors = 0;
   integer edge_count = 0;
   integer release_edge = -1;

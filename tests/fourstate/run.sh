@@ -13,6 +13,14 @@ for tool in iverilog vvp; do
   fi
 done
 
+if [ -z "${CONFIG_TAPS:-}" ]; then
+  echo "FOURSTATE FAIL: CONFIG_TAPS is not set"
+  exit 1
+elif [[ ! $CONFIG_TAPS =~ ^[1-9][0-9]*$ ]]; then
+  echo "FOURSTATE FAIL: CONFIG_TAPS $CONFIG_TAPS is not a tap count"
+  exit 1
+fi
+
 sources=${FOURSTATE_SOURCES:-$(ls rtl/*.sv tb/models/*.v 2> /dev/null)}
 if [ -z "$sources" ] || [ ! -f rtl/bisha_dpd.sv ]; then
   echo "FOURSTATE FAIL: RTL or macro models missing"
@@ -21,7 +29,9 @@ fi
 
 # assertions are parsed but not elaborated, because Icarus has no $past, and the Verilator bench checks them
 # extra arguments reach iverilog, for example -Pfourstate_tb.OBS_FIRST=6
-if ! iverilog -g2012 -gno-assertions -o "$work/fourstate.vvp" -s fourstate_tb "$@" \
+# the tap count enters by its define, and the testbench compares the one elaborated with CONFIG_TAPS
+if ! iverilog -g2012 -gno-assertions -o "$work/fourstate.vvp" -s fourstate_tb \
+    -DBISHA_DPD_TAPS="$CONFIG_TAPS" -DCONFIG_TAPS="$CONFIG_TAPS" "$@" \
     $sources tests/fourstate/fourstate_tb.sv > "$work/compile.log" 2>&1; then
   cat "$work/compile.log"
   echo "FOURSTATE FAIL: compile"
