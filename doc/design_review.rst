@@ -670,3 +670,76 @@ The lesser remarks were taken into the text: the two timed states of try h04 are
 now two tries (h05 for the skew step alone), the bounds lie 20 to 32 ps above the
 tree-stage offsets, the offset between the trees is given from try h04, and the
 skew of each candidate is given at SS and FF in the tree report.
+
+
+Derivative at three taps
+------------------------
+
+The plan for the derivative at ``TAPS`` = 3 (specification, *Derivative at three
+taps*) was read against the requirements before any derivative run, in one
+reading that worked cases through it. Rows 47 to 51 give its findings and the fix
+now in the specification, the flow or the locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 47
+     - The projected ``clk_dpd`` insertion at three taps (183 + 1.1 x 146 =
+       343.6 ps) makes a trunk change almost certain. Made in scripts that both
+       configurations run, it would rebuild release 1.3's tree, its balance and
+       its 846 hold buffers, and CI, which stops at global placement, would not
+       show it.
+     - high
+     - Every derivative setting is a setting of its configuration
+       (``flow/taps3.mk``), a base script that holds a changed number has a
+       derivative copy in ``flow/taps3/``, and the base's stage inputs stay
+       byte-equal. The CI step ``settings`` holds the base's clock and floorplan
+       settings and stage scripts to release 1.3's.
+     - ``make stage-hashes`` before and after (``runs/d01.rst``), the settings
+       check seen to fail on a changed clock setting
+       (``runs/settings_check.rst``)
+   * - 48
+     - The insertion budget has no margin and uses the base's cell arcs. Against
+       a 345 ps routed target, a 343.6 ps projection leaves 1.4 ps for balance and
+       routing, and a 2% rise in about 300 ps of cell delay is 6 ps.
+     - high
+     - The budget takes cell arcs and wire delays from a trial tree on the
+       derivative's placement and must close at 340 and 410 ps at the tree stage
+       with the routing allowance. The trunk is planned on M6 and M7 with
+       repeaters from the start.
+     - the derivative's budget beside its tree-stage figures
+   * - 49
+     - The bench reads ``TAPS`` from the identification register, so a stage that
+       elaborates without the override tests ``TAPS`` = 2 and prints
+       ``lms_cycles`` 512, which a ceiling of 768 passes.
+     - high
+     - The derivative's locked limits hold ``lms_cycles`` at exactly 768, and
+       every own check compares the elaborated tap count with its
+       configuration's.
+     - the derivative's bench figures (768, 18, 1000), each check seen to fail on
+       the other configuration's netlist or database (``runs/taps_checks.rst``)
+   * - 50
+     - The die grows by about 28 um in length and 6.5 um in height and the
+       ``out_*``, ``fb_*`` and ``pkt_*`` pins move. Two abstracts named
+       ``bisha_dpd`` with different footprints let a chip link one product's LEF
+       with the other's GDS, found only at chip DRC, LVS or timing.
+     - medium
+     - The derivative is a block of its own for integration, with views in a
+       directory of their own and their own Liberty library names, and its own
+       footprint, pin map and arrival table in the integration notes.
+     - not yet covered: the views follow the derivative's routed database
+   * - 51
+     - The die area goal is added to the locked limits after the first
+       floorplan, so the locked figure would be whatever that run produced.
+     - low
+     - None to the order. The outline comes from the fixed rule (54% on the scan
+       netlist, 4:1), which ``scripts/outline_rule.tcl`` computes from the
+       synthesized netlist and the floorplan check holds in CI, so no run chooses
+       it.
+     - the floorplan check on d02 (54.01%, 4.014 : 1)

@@ -1593,6 +1593,180 @@ run that measures it.
      - f12 (bench ``workload``)
 
 
+Derivative at three taps
+------------------------
+
+The derivative ``bisha_dpd_taps3`` is the block at ``TAPS`` = 3, with nine register
+files (six banks, two master macros, the capture buffer) and an LMS pass of 768
+``clk_obs`` cycles. It is built from the same RTL as the base at ``TAPS`` = 2, and
+keeps its module and port names. Its footprint and pin positions differ from the
+base's, so chip integration takes it as a block of its own.
+
+Configuration
+~~~~~~~~~~~~~
+
+The tap count reaches the RTL only through the define ``BISHA_DPD_TAPS``, which
+sets the default of the top's ``TAPS`` parameter (2 without it). Each configuration
+names it in one place per tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - base
+     - derivative
+   * - ``make`` variable
+     - ``CONFIG=base`` (default)
+     - ``CONFIG=taps3``
+   * - design description and bench
+     - ``design.json``
+     - ``design_taps3.json``, define ``BISHA_DPD_TAPS=3``
+   * - sign-off configuration
+     - ``signoff/bisha_dpd.toml``
+     - ``signoff/bisha_dpd_taps3.toml``
+   * - flow settings
+     - ``flow/config.mk``, ``flow/config_route.mk``
+     - the base's, then ``flow/taps3.mk``
+   * - stage scripts
+     - ``flow/``
+     - ``flow/`` with ``flow/taps3/`` in its place
+   * - flow variant and results
+     - ``base``
+     - ``taps3``
+
+Every setting that the derivative changes is a setting in ``flow/taps3.mk``, and
+the base keeps release 1.3's value. Where a base script holds a number that the
+derivative changes, the derivative has its own copy of that script in
+``flow/taps3/``, which reads the number from its settings. The base's stage
+inputs therefore stay byte-equal, and its databases are not rebuilt by work on
+the derivative. ``make stage-hashes`` prints a configuration's stage hashes. The
+project's own checks take the configuration's tap count (``CONFIG_TAPS``) and
+fail when the database or netlist holds another count of register files.
+
+Outline
+~~~~~~~
+
+The outline follows the base's rule (section *Floorplan*): a 4:1 core at a
+starting utilization of 54% on the scan netlist after the flop swap. It is
+computed by ``scripts/outline_rule.tcl`` from the first synthesis at ``TAPS`` = 3
+and fixed in the configuration as 5,238 sites by 261 rows. The height is the row
+count nearest to a 4:1 core, and the width the widest whole number of sites that
+keeps utilization at 54% or more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - basis
+     - area (um2)
+   * - standard cells with scan flops
+     - synthesis at ``TAPS`` = 3
+     - 9,309.3
+   * - of which 7,648 scan flops (SDFH)
+     -
+     -
+   * - six ``fakeregfile_32x46``
+     - 6.08 x 16.80 um
+     - 612.9
+   * - three ``fakeregfile_128x64``
+     - 8.36 x 33.60 um
+     - 842.7
+   * - total
+     -
+     - 10,764.8
+   * - core at 54%
+     -
+     - 19,934.9
+
+The core is 282.852 x 70.470 um (261 rows of 0.27 um, 5,238 sites of 0.054 um),
+an aspect ratio of 4.014 at 54.01%. The die adds 1.08 um on each side and is
+285.012 x 72.630 um, or 20,700.4 um2, on the manufacturing grid. Against the base
+it is 27.9 um longer and 6.5 um taller.
+
+Zones and macros
+~~~~~~~~~~~~~~~~
+
+The zones keep the base's order from west to east. The clock zone keeps the
+base's 12.2 um, which its pins and the root cluster set, and the other zones
+share the rest of the core in proportion to their cell and macro area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 52
+
+   * - zone, west to east
+     - area (um2)
+     - width (um)
+     - contents
+   * - clock
+     - 15.6
+     - 12.2
+     - root mux and buffer, divider and its gates, reset synchronizers, west pins
+   * - actuator
+     - 6,175.8
+     - 155.5
+     - index unit fence and delay line over the first 24.5 um, under the ``in_*``
+       pins, then three tap columns of 43.7 um in tap order. Each column holds its
+       bank pair flush with the north edge, pins facing a 10.8 um channel. Tap sum
+       and output register under tap 1, with the ``out_*`` pins.
+   * - capture and LMS
+     - 4,022.7
+     - 101.3
+     - capture buffer, master 0 and master 1 in a row flush with the north edge.
+       The capture buffer faces master 0 across a 10.8 um channel, and master 1
+       faces the back of master 0 across another. LMS datapath, capture unit,
+       port arbiter and LMS shadows below, feedback registers under the ``fb_*``
+       pins.
+   * - packet
+     - 550.7
+     - 13.9
+     - packet unit and register file in an exclusive fence over the whole zone,
+       under the ``pkt_*`` pins
+
+The zone edges are 0.0431, 0.5929 and 0.9510 of the core width, and the tap
+columns start at 0.1296. The tap columns take the actuator zone east of the
+index region in equal parts. The register-file row takes 46.7 um of the capture
+and LMS zone from its west edge and 33.6 um of the 70.47 um height. Every macro
+has the base's halo of 1.0 um across and 1.08 um along the rows, on which no row
+and no cell may lie, and a gap between macros is at least 8 um, so that the
+straps reach the row ends there.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 10 26
+
+   * - edge
+     - ports
+     - pins
+     - position (um from the west end of the core)
+   * - north
+     - ``in_i``, ``in_q``, ``in_valid``
+     - 33
+     - 12.2 to 36.7, over the index fence
+   * - south
+     - ``out_i``, ``out_q``, ``out_valid``
+     - 33
+     - 87.2 to 117.2, under tap 1
+   * - south
+     - ``fb_*``, ``obs_phase``
+     - 66
+     - 167.7 to 269.0, the capture and LMS zone
+   * - east
+     - ``pkt_*``, ``cfg_phase``
+     - 69
+     - the whole edge
+   * - west
+     - ``clk_dpd``, ``scan_clk``, ``rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 21
+     - the whole edge
+
+
 Changes from the plan
 ---------------------
 

@@ -15,7 +15,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
    :header-rows: 1
 
    * - run
-     - TAPS
+     - configuration
      - stage reached
      - clk_dpd WNS / TNS (ps)
      - clk_obs WNS / TNS (ps)
@@ -27,7 +27,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - utilization
      - cells, synthesis / placed
    * - r01
-     - 3
+     - ``TAPS`` = 3, before RTL freeze
      - floorplan
      -
      -
@@ -39,7 +39,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 54.0% at the swap
      - 72,188 / -
    * - r02
-     - 3
+     - ``TAPS`` = 3, before RTL freeze
      - detailed placement, setup repair
      - +0.4 / 0
      - +18.2 / 0
@@ -51,7 +51,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 54.0% / 53.7%
      - 69,491 / 70,980
    * - r03
-     - 3
+     - ``TAPS`` = 3, before RTL freeze
      - detailed placement, setup repair
      - +8.1 / 0
      - +23.5 / 0
@@ -63,7 +63,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 54.0% / 52.9%
      - 69,356 / 69,193
    * - r04
-     - 2
+     - base
      - detailed placement, setup repair
      - -10.1 / -28.1
      - +0.8 / 0
@@ -75,7 +75,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 54.0% / 53.4%
      - 57,924 / 58,644
    * - r05
-     - 2
+     - base
      - detailed placement, setup repair
      - -30.5 / -553
      - +43.1 / 0
@@ -87,7 +87,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 54.0% / 53.9%
      - 57,924 / 59,482
    * - r06
-     - 2
+     - base
      - detailed placement, setup repair
      - +1.5 / 0
      - +9.0 / 0
@@ -99,7 +99,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 54.0% / 53.1%
      - 57,924 / 58,063
    * - f01
-     - 2
+     - base
      - global route (from r04's placement), clock tree, setup and hold repair
      - -128.0 / -
      - -196.1 / -
@@ -111,7 +111,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 54.0% / 56.9%
      - 57,924 / 64,981
    * - r07
-     - 2
+     - base
      - detailed placement, setup repair (RTL of ``5da5d56``)
      - +8.2 / 0
      - +24.5 / 0
@@ -123,7 +123,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 54.2% / 52.8%
      - 57,883 / 57,423
    * - f02
-     - 2
+     - base
      - GDS and full sign-off (from r07's placement, first tree)
      - -14.9 / -188 (16 endpoints)
      - +105.9 / 0
@@ -135,7 +135,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 54.2% / 56.2%
      - 57,883 / 60,981 (sign-off's ``placed_cells``)
    * - r08
-     - 2
+     - base
      - detailed placement, setup repair (the grid of ``5ecde33``)
      - +2.2 / 0
      - +5.7 / 0
@@ -147,7 +147,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 54.2% / 52.8%
      - 57,883 / 57,411
    * - f03
-     - 2
+     - base
      - GDS and full sign-off (from r08, commit ``5ecde33``)
      - -11.6 / -47.7 (15 endpoints)
      - +128.5 / 0
@@ -159,7 +159,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 54.2% / 56.4%
      - 57,883 / 61,344
    * - f04
-     - 2
+     - base
      - GDS and full sign-off (from r08, commit ``81a7c36``)
      - -1.1 / -1.1 (1 endpoint)
      - +118.3 / 0
@@ -171,7 +171,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 54.2% / 55.3%
      - 57,883 / 59,032
    * - f05
-     - 2
+     - base
      - GDS and full sign-off (from r08, commit ``0e53585``)
      - +7.8 / 0
      - +116.1 / 0
@@ -183,7 +183,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 54.2% / 55.3%
      - 57,883 / 59,010
    * - p01
-     - 2
+     - base
      - detailed placement (commit ``8c74d5e``, fixed outline)
      - +14.3 / 0
      - +41.1 / 0
@@ -207,7 +207,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      -
      -
    * - p02
-     - 2
+     - base
      - global route, p01 with the index fence, setup repaired at global route
      - -1.7 / -
      - +10.4 / -
@@ -219,7 +219,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      -
      -
    * - f07
-     - 2
+     - base
      - GDS, ``make signoff`` on a clean clone of ``5f6c748``, the release run
      - +6.5 / 0
      - +148.4 / 0
@@ -231,7 +231,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 54.2% / 56.9%
      - 58,159 / 62,135
    * - f08
-     - 2
+     - base
      - GDS, ``make signoff`` on a clean clone of ``371ce50``; sign-off stopped by a net and a
        cell of one name
      - +15.9 / 0
@@ -244,7 +244,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 54.2% / 56.6%
      - 58,159 / 60,923
    * - f09
-     - 2
+     - base
      - GDS, ``make signoff`` on a clean clone of ``2bb2f9c``; sign-off failed equiv and rtl on the
        LMS table's clock pins
      - +1.8 / 0
@@ -257,7 +257,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 54.2% / 56.7%
      - 58,159 / 61,259
    * - f10
-     - 2
+     - base
      - GDS, ``make signoff`` on a clean clone of ``fc11d67``, the release run of release 1.1;
        ``SIGNOFF PASS``
      - +8.7 / 0
@@ -270,7 +270,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 54.2% / 56.7%
      - 58,159 / 61,168
    * - f11
-     - 2
+     - base
      - GDS, ``make signoff`` on a clean clone of ``d35d3d1``, the release run of release 1.2;
        ``SIGNOFF PASS``, and ``SIGNOFF PASS`` with ``--release``
      - +2.2 / 0
@@ -283,7 +283,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 54.2% / 56.6%
      - 58,159 / 61,125
    * - h09
-     - 2
+     - base
      - GDS, ``make signoff`` of the tree stage with margins per endpoint kind and the chains
        reordered (commit ``de78682``); ``SIGNOFF FAIL`` on equivalence and gate simulation, a
        functional load moved at a chain's tail (``h09.rst``)
@@ -297,7 +297,7 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 54.2% / 55.2%
      - 58,159 / 57,951
    * - f12
-     - 2
+     - base
      - GDS, ``make signoff`` on a clean clone of ``4b52adb``, the release run of release 1.3;
        ``SIGNOFF PASS``
      - +2.4 / 0
@@ -309,6 +309,30 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 7,968
      - 54.2% / 55.2%
      - 58,159 / 57,949
+   * - d01
+     - taps3
+     - detailed placement, setup repair
+     - +3.5 / 0
+     - +53.7 / 0
+     - +537 / 0
+     - -14.4
+     - 911 tiles (1.43%)
+     -
+     - 9,155
+     - 54.0% / 53.2%
+     - 69,592 / 70,044
+   * - d02
+     - taps3
+     - detailed placement, setup repair, packet fence
+     - +0.5 / 0
+     - +21.9 / 0
+     - +523 / 0
+     - -14.2
+     - 1,100 tiles (1.73%)
+     -
+     - 9,158
+     - 54.0% / 53.2%
+     - 69,592 / 70,031
 
 Hold repair before routing, at FF with a 15 ps margin from f07 on and 10 ps before, inserted
 2,646 buffers for 1,314 endpoints in f04, 2,615 for 1,323 in f05, 5,253 for 3,657 in f07,
