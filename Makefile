@@ -17,6 +17,7 @@ FLOW_CONFIG    := flow/config.mk
 ROUTE_CONFIG   := flow/config_route.mk
 VARIANT_FILES  :=
 FLOW_DIR       := flow
+CHECK_ENV      := PARASITICS_FILE=flow/parasitics.tcl CLOCK_LIMITS='340 410 410'
 else ifeq ($(CONFIG),taps3)
 FLOW_VARIANT   ?= taps3
 SIGNOFF_CONFIG ?= signoff/bisha_dpd_taps3.toml
@@ -25,6 +26,10 @@ FLOW_CONFIG    := flow/config_taps3.mk
 ROUTE_CONFIG   := flow/config_route_taps3.mk
 VARIANT_FILES  := flow/taps3.mk
 FLOW_DIR       := build/flow/scripts/taps3
+# the own checks estimate wires as the derivative's sessions do, and hold its routed clocks to
+# 345 and 415 ps (specification, Derivative at three taps)
+CHECK_ENV      := PARASITICS_FILE=$(FLOW_DIR)/parasitics.tcl CLOCK_LIMITS='345 415 415' \
+                  CLOCK_TRUNK_LAYERS='$(shell sed -n 's/^export CLOCK_TRUNK_LAYERS *= *//p' flow/taps3.mk)'
 else
 $(error CONFIG is base or taps3, not $(CONFIG))
 endif

@@ -17,3 +17,13 @@ export CORE_ROWS         = 261
 # west edges of the actuator, its tap columns, the capture and LMS zone and the packet zone
 export ZONE_EDGES        = 0.0431 0.1296 0.5929 0.9510
 
+# clock tree
+# the clock nets above the leaves (the trunk, the divider copies, the group nets and the upper
+# levels of each tree) run on M6 and M7 over the longer strip, in global route (cts_prepare.tcl) and
+# in the wire estimate of every session (parasitics.tcl); release 1.3 estimates them at M5 and its
+# router takes them on M4 to M7
+export CLOCK_TRUNK_LAYERS    = M6 M7
+# the balance keeps clk_dpd within the routed target of 345 ps less the largest routing move of
+# the records (+1.2 ps, run f10) and the 4.4 ps spread between runs f08 to f10, rounded down as the
+# base does for its 340 ps target
+export BALANCE_CEILING       = 339.0

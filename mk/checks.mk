@@ -11,7 +11,7 @@ ROUTED_SPEF    := $(RESULTS_DIR)/6_final.spef
 # $(1) script, $(2) log name, $(3) environment
 define openroad_check
 	@mkdir -p $(dir $(CHECKS_DIR)/$(2))
-	cd $(PROJECT_ROOT) && env FLOW_HOME=$(FLOW_HOME) CONFIG_TAPS=$(CONFIG_TAPS) $(3) \
+	cd $(PROJECT_ROOT) && env FLOW_HOME=$(FLOW_HOME) CONFIG_TAPS=$(CONFIG_TAPS) $(CHECK_ENV) $(3) \
 	  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/$(1) 2>&1 | tee $(CHECKS_DIR)/$(2).log | \
 	  sed -n '/^\(PASS\|FAIL\|Error\|corner\|signal\|SS \|FF \)/p' || \
 	  { echo "FAIL $(2): see $(CHECKS_DIR)/$(2).log"; exit 1; }

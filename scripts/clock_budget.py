@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
+import argparse
 import csv
 import os
 import textwrap
 
-SEGMENTS_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "runs", "clock_segments.csv")
+RUNS_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "runs")
+SEGMENTS_FILE = os.path.join(RUNS_DIR, "clock_segments.csv")
 
 TARGETS = {"clk_dpd": 340.0, "clk_obs": 410.0, "clk_cfg": 410.0}
 
@@ -20,6 +22,22 @@ RELEASE_1_2_TREE = "h04"
 CHANGED = {"trunk", "group root"}
 
 SEGMENTS = ["port and root mux", "trunk", "divider copy", "unit gate", "group root", "local tree"]
+
+# each derivative's budget comes from the tree stage of one try on its own placed database
+DERIVATIVES = {
+    "taps3": {
+        "name": "the derivative at three taps",
+        "segments": "clock_segments_taps3.csv",
+        "tree": "t04",
+        "runs": {
+            "t01": "release 1.3's tree on run d01's placement, with every clock net above the leaves estimated at M5",
+            "t02": "the tree with the clock nets above the leaves on M6 and M7, on the same placement",
+            "t03": "t02's tree on run d02's placement, the derivative's",
+            "t04": ("t03's tree with the balance kept within the skew step's rule and the register-file pins tried "
+                    "on every branch, on the same placement"),
+        },
+    },
+}
 LABELS = {"group root": "group cell and root buffer"}
 DIVIDED_LABELS = {"group root": "root buffer"}
 
@@ -184,6 +202,23 @@ class Budget:
                  % (clock, total, target, "closes" if total <= target else "does not close", target - total))
         paragraph(text)
 
+    def release_1_2_budget(self, clock):
+        tree = Column(RELEASE_1_2_TREE, "tree", None)
+        register = self.latest[(RELEASE_1_2_TREE, "tree", clock)]
+        calibration = [Column(run, "tree", register) for run in RELEASE_1_1_RUNS]
+        budgets = {}
+        sources = {}
+        for segment in SEGMENTS:
+            if self.path_of(tree, clock).get(segment) is None:
+                continue
+            if clock == "clk_dpd" and segment in CHANGED:
+                budgets[segment] = self.segment(tree, clock, segment)
+                sources[segment] = RELEASE_1_2_TREE
+            else:
+                budgets[segment] = max(self.segment(column, clock, segment) for column in calibration)
+                sources[segment] = "%s to %s" % (RELEASE_1_1_RUNS[0], RELEASE_1_1_RUNS[-1])
+        return register, calibration, budgets, sources
+
     def release_1_2(self):
         tree = Column(RELEASE_1_2_TREE, "tree", None)
         later = [Column(run, stage, None) for run in self.runs if run not in RELEASE_1_1_RUNS + [RELEASE_1_2_TREE]
@@ -207,19 +242,7 @@ class Budget:
         paragraph(text)
 
         for clock in TARGETS:
-            register = self.latest[(RELEASE_1_2_TREE, "tree", clock)]
-            calibration = [Column(run, "tree", register) for run in RELEASE_1_1_RUNS]
-            budgets = {}
-            sources = {}
-            for segment in SEGMENTS:
-                if self.path_of(tree, clock).get(segment) is None:
-                    continue
-                if clock == "clk_dpd" and segment in CHANGED:
-                    budgets[segment] = self.segment(tree, clock, segment)
-                    sources[segment] = RELEASE_1_2_TREE
-                else:
-                    budgets[segment] = max(self.segment(column, clock, segment) for column in calibration)
-                    sources[segment] = "%s to %s" % (RELEASE_1_1_RUNS[0], RELEASE_1_1_RUNS[-1])
+            register, calibration, budgets, sources = self.release_1_2_budget(clock)
             basis = self.whole[(RELEASE_1_2_TREE, "tree", clock)]
             paragraph("``%s`` follows ``%s``." % (clock, register))
             segment_sum, tree_total, allowance, total, differences = self.table(
@@ -297,5 +320,125 @@ class Budget:
         self.release_1_1()
 
 
+class Derivative:
+    def __init__(self, base, config):
+        self.base = base
+        self.config = config
+        self.settings = DERIVATIVES[config]
+        self.paths, self.whole, self.latest = read_segments(os.path.join(RUNS_DIR, self.settings["segments"]))
+        self.tree = self.settings["tree"]
+        self.runs = [run for run in dict.fromkeys(key[0] for key in self.whole) if (run, "tree", "clk_dpd") in self.whole]
+        for run in [self.tree] + list(self.settings["runs"]):
+            if run not in self.runs:
+                raise SystemExit("%s has no tree stage in runs/%s" % (run, self.settings["segments"]))
+
+    def path(self, run, clock):
+        return self.paths[(run, "tree", clock, self.latest[(run, "tree", clock)])]
+
+    def table(self, clock, budgets, basis, reference):
+        labels = LABELS if clock == "clk_dpd" else DIVIDED_LABELS
+        columns = [run for run in self.runs if run != self.tree] + [self.tree]
+        body = []
+        blank = [""] * (len(columns) + 1)
+
+        def line(label, budget, values):
+            body.append([label, budget] + values)
+
+        for segment in SEGMENTS:
+            if segment not in budgets and segment not in reference:
+                continue
+            line(labels.get(segment, segment), figure(budgets.get(segment)),
+                 [figure(reference.get(segment))] + [figure(self.path(run, clock).get(segment)) for run in columns])
+        segment_sum = round(sum(budgets.values()), 1)
+        sums = [round(sum(self.path(run, clock).get(segment, 0.0) for segment in SEGMENTS), 1) for run in columns]
+        wholes = [self.whole[(run, "tree", clock)] for run in columns]
+        line("segment sum", figure(segment_sum), [figure(round(sum(reference.values()), 1))] +
+             [figure(value) for value in sums])
+        line("whole clock", figure(basis), [""] + [figure(value) for value in wholes])
+        differences = [round(whole - total, 1) for whole, total in zip(wholes, sums)]
+        budget_difference = round(basis - segment_sum, 1)
+        if abs(budget_difference) > TOLERANCE or any(abs(value) > TOLERANCE for value in differences):
+            line("whole clock less segment sum",
+                 signed(budget_difference) if abs(budget_difference) > TOLERANCE else "",
+                 [""] + [signed(value) if abs(value) > TOLERANCE else "" for value in differences])
+
+        tree_total = max(segment_sum, basis)
+        line("tree-stage total", figure(tree_total), blank)
+        total = tree_total
+        allowance = None
+        if clock == "clk_dpd":
+            allowance = max(0.0, round(BALANCE_CEILING - tree_total, 1))
+            total += allowance
+            line("balance allowance", figure(allowance), blank)
+        routing = self.base.routing_allowance(clock)
+        total += routing
+        line("routing allowance", signed(routing), blank)
+        line("total", figure(total), blank)
+        line("target", "%.0f" % TARGETS[clock], blank)
+
+        header = ["Segment", "Budget", "release 1.2 budget"] + ["%s tree stage" % run for run in columns]
+        widths = [22, 9, 11] + [9] * len(columns)
+        print(list_table("Insertion budget of %s at SS (ps)" % clock, widths, header, body))
+        print()
+        return tree_total, allowance, total
+
+    def report(self):
+        print(".. generated by python3 scripts/clock_budget.py --config %s from runs/%s and runs/clock_segments.csv,"
+              " the tree stage of try %s" % (self.config, self.settings["segments"], self.tree))
+        print()
+        heading("Clock latency budget of %s" % self.settings["name"], "=")
+        paragraph("Each budget is the sum of the segments that ``scripts/clock_segments.tcl`` times at SS on the "
+                  "path to the latest register of the clock in try %s, the tree stage on the derivative's own "
+                  "placed database with placement parasitics. The clock nets above the leaves are estimated on "
+                  "the trunk layers that global route keeps them on. The whole clock is the timer's latest "
+                  "arrival over every sink of the clock on the same database, register-file clock pins "
+                  "included, and the tree-stage total is the larger of the segment sum and the whole clock."
+                  % self.tree)
+        moves = []
+        for clock in TARGETS:
+            moves.append("``%s`` %s" % (clock, signed(self.base.routing_allowance(clock))))
+        paragraph("No derivative has been routed yet, so the routing allowance of each clock is release 1.2's, the "
+                  "largest move from the tree stage to the routed database in runs %s: %s ps. The balance "
+                  "allowance of ``clk_dpd`` is what is left up to the tree-stage ceiling of %.1f ps."
+                  % (joined(RELEASE_1_1_RUNS), ", ".join(moves), BALANCE_CEILING))
+        paragraph(" ".join("Try %s is %s." % (run, self.settings["runs"][run]) for run in self.runs) +
+                  " Each try's column follows the latest register of its own database, and the release 1.2 budget "
+                  "column is the base's budget of ``runs/clock_budget.rst``.")
+        for clock in TARGETS:
+            register = self.latest[(self.tree, "tree", clock)]
+            budgets = {segment: value for segment, value in self.path(self.tree, clock).items() if segment in SEGMENTS}
+            reference = self.base.release_1_2_budget(clock)[2]
+            basis = self.whole[(self.tree, "tree", clock)]
+            text = "In %s ``%s`` follows ``%s``" % (self.tree, clock, register)
+            others = {}
+            for run in self.runs:
+                if run != self.tree and self.latest[(run, "tree", clock)] != register:
+                    others.setdefault(self.latest[(run, "tree", clock)], []).append(run)
+            if others:
+                text += ", and %s" % joined("%s %s ``%s``" % (joined(runs), "follows" if len(runs) == 1 else "follow",
+                                                             other) for other, runs in others.items())
+            paragraph(text + ".")
+            tree_total, allowance, total = self.table(clock, budgets, basis, reference)
+            changes = []
+            for segment in SEGMENTS:
+                if segment in budgets and segment in reference and abs(budgets[segment] - reference[segment]) >= 1.0:
+                    changes.append("%s %s" % ((LABELS if clock == "clk_dpd" else DIVIDED_LABELS).get(segment, segment),
+                                             signed(budgets[segment] - reference[segment])))
+            if changes:
+                paragraph("Against release 1.2's budget, by segment of 1 ps or more: %s ps." % ", ".join(changes))
+            self.base.verdict(clock, tree_total, allowance, total)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a clock latency budget to stdout, release 1.3's by default.")
+    parser.add_argument("--config", choices=sorted(DERIVATIVES), help="the budget of a derivative configuration")
+    arguments = parser.parse_args()
+    base = Budget(SEGMENTS_FILE)
+    if arguments.config:
+        Derivative(base, arguments.config).report()
+    else:
+        base.report()
+
+
 if __name__ == "__main__":
-    Budget(SEGMENTS_FILE).report()
+    main()

@@ -1,3 +1,6 @@
+if {![info exists ::env(PARASITICS_FILE)] || ![file readable $::env(PARASITICS_FILE)]} {
+  error "PARASITICS_FILE, the configuration's wire estimate, is not set or cannot be read"
+}
 source scripts/read_views.tcl
 if {![file readable $::env(ODB)]} {
   error "$::env(ODB) cannot be read"
@@ -59,9 +62,14 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set parasitics "from [file tail $::env(SPEF)]"
 } else {
   set ::env(PLATFORM_DIR) $platform
-  source flow/parasitics.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  source $::env(PARASITICS_FILE)
+  if {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) eq "global_route"} {
+    estimate_parasitics -global_routing
+    set parasitics "estimated from the global route"
+  } else {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+  }
 }
 puts "corner $corner, parasitics $parasitics, late arrivals of the rising edge in ps"
 
@@ -128,7 +136,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-foreach {clock insertion_limit} {clk_dpd 340 clk_obs 410 clk_cfg 410} {
+# insertion limits of the configuration, clk_dpd, clk_obs and clk_cfg
+if {![info exists ::env(CLOCK_LIMITS)] || [llength $::env(CLOCK_LIMITS)] != 3} {
+  puts "FAIL CLOCK_LIMITS does not give three insertion limits"
+  exit 1
+}
+foreach clock {clk_dpd clk_obs clk_cfg} insertion_limit $::env(CLOCK_LIMITS) {
   set times [dict get $arrivals $clock]
   if {[llength $times] == 0} {
     puts "FAIL $clock reaches no flop"

@@ -1,3 +1,6 @@
+if {![info exists ::env(PARASITICS_FILE)] || ![file readable $::env(PARASITICS_FILE)]} {
+  error "PARASITICS_FILE, the configuration's wire estimate, is not set or cannot be read"
+}
 source scripts/read_views.tcl
 if {![file readable $::env(ODB)]} {
   error "$::env(ODB) cannot be read"
@@ -21,7 +24,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   set parasitics "from [file tail $::env(SPEF)]"
 } else {
   set ::env(PLATFORM_DIR) $platform
-  source flow/parasitics.tcl
+  source $::env(PARASITICS_FILE)
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }

@@ -1,3 +1,6 @@
+if {![info exists ::env(PARASITICS_FILE)] || ![file readable $::env(PARASITICS_FILE)]} {
+  error "PARASITICS_FILE, the configuration's wire estimate, is not set or cannot be read"
+}
 proc fail {text} {
   puts "FAIL $text"
   exit 1
@@ -18,7 +21,7 @@ if {[info exists ::env(HOLD_SHIFT_ROWS)]} {
     read_spef $::env(SPEF)
   } else {
     set ::env(PLATFORM_DIR) $platform
-    source flow/parasitics.tcl
+    source $::env(PARASITICS_FILE)
     estimate_parasitics -placement
   }
 
