@@ -246,6 +246,35 @@ The RTL assertions on the enable-held configuration transfers (sources stable
 for the cycles before the apply edge) run in every bench run.
 
 
+Derivative at three taps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same bench, equal to the locked copy, runs on the derivative through its own
+design description, which sets the define ``BISHA_DPD_TAPS`` to 3 for the RTL and
+the bench. ``signoff run signoff/bisha_dpd_taps3.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench-taps3`` passed
+on the RTL of release 1.3 with the define (run of 2026-12-21): every bench run
+passed, with ``lms_cycles`` 768, ``actuator_latency`` 18 and
+``samples_per_kcycle`` 1000. Lines are 99.8% covered (1,026 of 1,028) and branches
+99.3% (426 of 429). The mutant check caught 27 of 30 mutants over all modules and
+16 of 20 in control logic (2 more proved equivalent). ``make ci`` runs this check
+for both configurations.
+
+Five of the seven survivors are the base's survivors 28, 91, 99, 100 and 107
+(numbered 108 in this draw), answered above. Two are new and not yet answered:
+
+- 10, ``table_memory.sv``, the write clock of master 1 (present only at
+  ``TAPS`` = 3) taken from the inverted read clock of master 0. The bench reads
+  the tables of tap 2 only through the LMS pass and the table packets, whose
+  write data is held over the whole ``clk_obs`` cycle, so a write on the falling
+  edge leaves the same contents. Whether a port can show it has not been worked
+  out.
+- 15, ``tap_sum.sv``, the all-zeros clip test with ``sum_i[35]`` stuck at 0, the
+  analogue of mutant 14 for a sum one bit wider. The bound of mutant 14 suggests
+  that it is equivalent at three taps too, but the argument has not been written
+  out for three products.
+
+
 Own sign-off scripts
 --------------------
 

@@ -10,6 +10,10 @@ constraints. For the runs to GDS (f02 on) every figure is ``signoff run``'s on t
 setup WNS / TNS at SS per capture clock (the worst of the pairs captured by that clock, from the
 project's cross-ratio table), the worst hold at FF in functional mode, the router's and the DRC
 deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``placed_cells``.
+The configuration is ``base`` (``TAPS`` = 2) or ``taps3``, the derivative at three taps; its
+placements are d.., its tree-stage tries t... For those tries the figures are after the tree stage
+with placement parasitics, from the project's cross-ratio table, and d03's are the flow's summary
+after global route (hold at FF on ``clk_dpd``).
 
 .. list-table::
    :header-rows: 1
@@ -333,6 +337,54 @@ deck's markers, sign-off's ``cell_area_um2`` and ``utilisation_pct``, and its ``
      - 9,158
      - 54.0% / 53.2%
      - 69,592 / 70,031
+   * - t01
+     - taps3
+     - tree stage of release 1.3 on d01's placement (try)
+     - +20.8 / 0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 69,592 / -
+   * - t03
+     - taps3
+     - tree stage, trunk on M6 and M7, on d02's placement (try)
+     - +19.7 / 0
+     - +112.8 / 0
+     - +498.4 / 0
+     - +6.9
+     -
+     -
+     -
+     -
+     - 69,592 / -
+   * - t04
+     - taps3
+     - tree stage and global route (try)
+     - +20.5 / 0
+     - +112.8 / 0
+     - +509.0 / 0
+     - +6.9
+     - 0
+     -
+     -
+     -
+     - 69,592 / -
+   * - d03
+     - taps3
+     - global route, the committed flow of ``ab0755f``
+     - -3.9 / -3.9
+     - +4.7 / 0
+     - +396 / 0
+     - -1.8
+     - 0
+     -
+     - 9,564
+     - 54.0% / 55.3%
+     - 69,592 / 73,006
 
 Hold repair before routing, at FF with a 15 ps margin from f07 on and 10 ps before, inserted
 2,646 buffers for 1,314 endpoints in f04, 2,615 for 1,323 in f05, 5,253 for 3,657 in f07,
@@ -367,6 +419,13 @@ run of release 1.1, with ``f10_routed.png``, ``f10_clock_tree.png`` and ``f10_cr
 f11), ``h08.rst`` (the tries h07 and h08 of chains reordered after the tree and a scan-hop margin), ``h09.rst`` (the first build with the margins per endpoint kind and the reordered chains, whose
 reorder moved a functional load), ``f12.rst`` (the release run of release 1.3, the current result,
 with ``f12_routed.png``, ``f12_clock_tree.png`` and ``f12_cross_ratio.rst``). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
+For the derivative: ``d01.rst`` (the first placement, and the base's stage hashes before and after
+the configuration), ``d02.rst`` (the packet unit fenced under its pins, with ``d02_placed.png``),
+``t01.rst`` to ``t04.rst`` (the trial tree and the trunk on M6 and M7, with the budget
+``clock_budget_taps3.rst`` from ``clock_segments_taps3.csv``), ``t05.rst`` (trunk nets on M4 in
+global route), ``d03.rst`` (the committed flow through global route, with ``d03_clock_tree.png``),
+``taps_checks.rst`` (each own check against the other configuration) and ``settings_check.rst``
+(the base's settings against release 1.3's).
 
 The DRC check of ``signoff run`` runs the kit's deck on a sample of the die's windows (37 of 182
 in runs f02 to f12) and leaves out rules that stock blocks also break (16,564 markers in 17

@@ -18,7 +18,9 @@ buffers in yellow and clock gates in cyan, and the six register-file macros alon
 
 ## Status
 
-Signed off. Run f12 is one `make signoff` on a clean clone of commit `4b52adb` with an empty
+Release 1.3, the base at `TAPS` = 2, is the signed-off release, and everything in this section is
+about it; the derivative at three taps has reached global route (next section).
+The base is signed off. Run f12 is one `make signoff` on a clean clone of commit `4b52adb` with an empty
 `build/` (RTL of commit `8c74d5e`, testbench equal to the locked copy), on 8 threads with
 detailed routing on 12 on this 15-core machine, in 103 minutes. Its `signoff run` ended
 `SIGNOFF PASS bisha_dpd: 28 passed`, the record check included (the clone lay apart from the
@@ -85,6 +87,39 @@ Open items:
 - The message id FLW 990 is used twice in the flow (the index fence's report in
   `flow/place_regions.tcl` and a chain fork error in `flow/scan_reorder.tcl`).
 
+## Derivative at three taps
+
+The derivative `bisha_dpd_taps3` is the same RTL at `TAPS` = 3, with nine register files and a
+768-cycle LMS pass, chosen by the build configuration (`make CONFIG=taps3 ...`, the define
+`BISHA_DPD_TAPS=3`, `design_taps3.json`, `signoff/bisha_dpd_taps3.toml`, `flow/taps3.mk` and the
+derivative's stage scripts in `flow/taps3/`). It is not released: it has reached global route.
+Figures are from commit `ab0755f` (runs d02 and d03, and try t04) and the bench run of the
+derivative's configuration; `doc/plan.rst` (*Derivative at three taps*) derives its outline,
+zones, pins and clock trees.
+
+| item | target | derivative |
+|---|---|---|
+| bench | pass, `lms_cycles` exactly 768 | every run passes: 768 cycles, latency 18, 1000 samples per 1000 cycles; coverage 99.8% lines, 99.3% branches; mutants 90% and 80% (27 of 30, 16 of 20) |
+| cells at synthesis | ceiling 104,000 | 69,592 (7,654 flops) |
+| outline | 4:1 at 54% on the scan netlist | core 282.852 x 70.470 um (4.014:1, 54.01%), die 285.012 x 72.630 um (20,700.4 um2); the die area is not yet a locked goal |
+| placed timing at SS | within 5% of the period (`clk_dpd` no worse than -40 ps) | +0.5 / +21.9 / +523 ps, no failing endpoint (d02) |
+| clock insertion / skew at SS, tree stage | 340 / 410 ps, 80 ps | 337.8 / 366.5 / 374.4 ps, 67.2 / 72.4 / 54.1 ps (d03) |
+| clock insertion / skew at SS, global route | routed 345 / 415 ps, 80 ps | 365.9 / 381.5 / 387.5 ps, 84.4 / 77.1 / 59.2 ps on global-route parasitics: `clk_dpd` over (d03) |
+| tree offsets | bounds of *Clock pairs* | `clk_cfg` to `clk_dpd` 72.3 ps (bound 60) and to `clk_obs` 168.4 ps (bound 140) at SS; the rest pass, all pass at FF (d03) |
+| register-file clock pins | 10 to 150 ps at SS and FF | all 18 within (d03) |
+| hold buffers | at most 2,000 | 929 (d03) |
+| global route | no overflow | no overflow, 55.3% utilization (d03) |
+| static IR drop, estimate before routing | 2.5% | 2.2% with 16.5 mW of register files (`scripts/ir_estimate.tcl`, d03) |
+
+Open for the derivative: the `clk_dpd` insertion and skew after global route, where three trunk
+nets take M4 against their M6-M7 clock range (`runs/t05.rst`); the two `clk_cfg` tree offsets,
+whose cause is the leaf clock buffers held outside the packet unit's fence (`runs/d03.rst`; an inclusive region, try d04, changed nothing); the
+mutants 10 and 15 that survive only at three taps (`doc/verification.rst`); the die area goal in
+the derivative's locked limits; detailed routing, sign-off, hand-off views of its own and its
+integration notes. The flow's settings for the derivative keep the base's stage inputs
+byte-equal (`runs/d01.rst`), and `make settings` holds the base's clock and floorplan settings
+to release 1.3's.
+
 ## Releases
 
 Release 1.0 is the tag `v1.0` (run f07, not signed off: signal slew and clock insertion open).
@@ -106,8 +141,10 @@ Verilator 5, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), GNU
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the four-state check, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make bench` | `signoff run signoff/bisha_dpd.toml --only lock,design,bench,coverage,mutants` |
+| `make ci` | the test command: `make settings`, then the base and the derivative side by side, each with bench, coverage and mutants through `signoff`, the four-state check, the flow through global placement with its checks, and `signoff run --early` on the placed database; each configuration's output in `build/ci/` |
+| `make settings` | holds the base's clock and floorplan settings and stage scripts to release 1.3's (`scripts/base_settings.ref`) |
+| `make bench` | `signoff run signoff/bisha_dpd.toml --only lock,design,bench,coverage,mutants`; with `CONFIG=taps3`, the derivative's, into `build/signoff/bench-taps3` |
+| `make stage-hashes` | a configuration's stage hashes |
 | `make fourstate` | four-state Icarus simulation of the reset and clock start-up |
 | `make place`, `make report` | the flow through detailed placement, and the placed timing report and picture |
 | `make cts`, `make globalroute` | the planned clock tree with electrical, hold and setup repair, and global routing with an electrical and a setup repair |
@@ -116,8 +153,9 @@ Verilator 5, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), GNU
 | `make views` | the hand-off views from the routed database into `build/views`, each read back (`doc/integration.rst`) |
 | `make checks-placed`, `make checks-routed` | the project's own checks on the placed or routed database |
 
-`build/` holds every result and is rebuilt by `make` from the committed files; a stage is redone
-when the content of its inputs changes.
+Every target takes `CONFIG=taps3` for the derivative, whose results go to the variant `taps3`
+and whose own checks write to `build/checks-taps3`. `build/` holds every result and is rebuilt by
+`make` from the committed files; a stage is redone when the content of its inputs changes.
 
 ## Documents
 
