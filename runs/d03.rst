@@ -69,17 +69,19 @@ the worst setup path of each pair (bounds of the specification, *Clock pairs*)::
    global route SS  FAIL clk_cfg to clk_obs: launch clock at most 176.0 after the capture clock on 464 crossing endpoints (limit 140)
 
 Every other pair passes at SS, and every pair passes at FF. The late launches are the packet
-unit's registers (``packets/registers/*``, ``packets/access_request``) at 360 to 375 ps. The
-picture shows why: the clock buffers of the packet unit stand in a column on the west edge of
-its exclusive fence, which no cell outside the group may enter, and drive the registers inside
-over long wires: the 20 leaf buffers of ``packets/registers/write_clk`` and of
-``clocks_group_3_cfg`` all stand at x = 269.5 um, against the fence's west edge at 270.1 um.
+unit's registers (``packets/registers/*``, ``packets/access_request``) at 360 to 375 ps, at the
+east end of the strip. Their clock gate, ``packets/registers/register_gate`` at x = 275.9 um,
+takes its clock from the divider copy ``clocks/cfg_gate/gate_cell_2`` at x = 138.0 um, over a
+138 um net (t03 measured 111 ps of slew at the gate's input). A branch for the divider copies of
+the east quarter at that quarter's middle, timed on t03's database, took only 8 and 4 ps off the
+two offsets (``runs/t03.rst``).
 
-Try d04 made the fence an inclusive region and ran the tree stage again. The placement came out
-the same, and so did the tree: the leaf buffers stayed at x = 269.5 um and ``clk_cfg`` read
-375.3 ps, as in d03. d04 was stopped after the tree and the fence kept. The tree's own buffers
-join no group, so the likely fix is to add the leaf buffers of the packet unit's registers to the
-fence's group before the tree stage legalizes them; it has not been tried.
+The picture also shows the leaf buffers of the packet registers in a column at x = 269.5 um,
+against the west edge of the exclusive fence at 270.1 um, which no cell outside the group may
+enter. Try d04 made the fence an inclusive region and ran the tree stage again: the placement
+and the tree came out the same (``clk_cfg`` 375.3 ps, the leaf buffers again at 269.5 um), so
+d04 was stopped after the tree and the fence kept. The leaf buffers are at most 14 um across from
+their registers, so they are not the cause of the offsets.
 
 The 18 register-file clock pins lie in their window of 10 to 150 ps at both corners: 22.5 to
 85.6 ps at SS and 11.5 to 47.0 ps at FF at the tree stage, 25.7 to 77.7 and 12.1 to 43.4 ps

@@ -113,7 +113,7 @@ zones, pins and clock trees.
 
 Open for the derivative: the `clk_dpd` insertion and skew after global route, where three trunk
 nets take M4 against their M6-M7 clock range (`runs/t05.rst`); the two `clk_cfg` tree offsets,
-whose cause is the leaf clock buffers held outside the packet unit's fence (`runs/d03.rst`; an inclusive region, try d04, changed nothing); the
+from the packet unit's clock gate at the east end fed over 138 um from its divider copy in the middle (`runs/d03.rst`); the
 mutants 10 and 15 that survive only at three taps (`doc/verification.rst`); the die area goal in
 the derivative's locked limits; detailed routing, sign-off, hand-off views of its own and its
 integration notes. The flow's settings for the derivative keep the base's stage inputs
