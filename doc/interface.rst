@@ -277,9 +277,11 @@ register write by at least the two words of its own packet.
   entry and fraction computed when it was accepted.
 - Tap delays and ``BYPASS`` apply to output samples whose own input sample was
   accepted at edge *A* or later.
-- ``MU_SHIFT``, ``LOOP_GAIN``, the LMS copy of the compander and the tap delays used
-  by the LMS apply to update slots after *A*. The bench applies them only while
-  no pass is running.
+- ``MU_SHIFT``, ``LOOP_GAIN``, the compander and the tap delays reach the LMS
+  engine as one set, which it copies from the shadows only while no pass runs.
+  Every slot of a pass that starts at edge *P* (see *LMS pass*) uses the values of
+  the last apply with *A* <= *P* - 8, or the reset values if there is none. An
+  apply during a pass therefore takes effect from a later pass.
 - ``LOOP_DELAY`` is taken by the capture unit when a capture is armed.
 
 Registers read back the programmed values, not the shadows. Register writes
@@ -330,7 +332,10 @@ Linearization*, chapter 5. It runs tap by tap, *k* = 0 to TAPS - 1, and within a
 tap sample by sample, *n* = 0 to 127, in two update slots per sample, one
 ``clk_obs`` cycle each: 2 x 128 x TAPS slots (512 at two taps, 768 at three), in consecutive
 ``clk_obs`` cycles. The updates behave exactly as if done one after another in
-that order, each reading the master value left by the one before.
+that order, each reading the master value left by the one before. The pass
+starts at edge *P* = *E* + 4, where *E* is the ``clk_obs`` edge at which the
+feedback word holding *y*\[127\] is accepted, and ``PASS_ACTIVE`` is high from
+*P* until the pass ends.
 
 For slot pair (*k*, *n*) with *n* >= *d_k* (slots with *n* < *d_k* write nothing):
 
@@ -523,7 +528,12 @@ Registers
      - [13:0] BASE
 
 Fields not listed read as 0, and ``APPLY`` and ``CAPTURE`` read as 0. ``CAPTURE_ACTIVE`` is high from the accepted start
-command until the capture ends or is abandoned. A ``START`` while a capture or pass
+command until the capture ends or is abandoned. A read that finds
+``CAPTURE_ACTIVE`` or ``PASS_ACTIVE`` low after a capture or pass also finds the
+bit that ended it (``CAPTURE_DONE``, ``PASS_DONE``, ``ABANDON_RESET`` or
+``ABANDON_GAP``) unless that bit has been cleared since, and a capture with
+``UPDATE`` hands over to its pass in one read, ``PASS_ACTIVE`` with
+``CAPTURE_DONE``. A ``START`` while a capture or pass
 is active is ignored and sets ``START_IGNORED``. With the reset compander every
 sample falls in segment 0 with slope 90/256, so the largest magnitude, 46080,
 maps to entry 62 and fraction 255.
@@ -548,7 +558,9 @@ Outcome where requests meet
    * - table or capture request and a running pass
      - the request waits after its header until the pass ends
    * - register write and a running pass
-     - the pass is unchanged; the write reaches the pass only through an apply
+     - the pass is unchanged; the write reaches a later pass only through an apply
+   * - apply and a running pass
+     - the pass is unchanged; the apply reaches a later pass, as above
    * - apply and traffic
      - the switch sample is the first accepted at edge *A*, as above
    * - ``ACT_SRST`` and a capture

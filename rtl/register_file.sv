@@ -190,11 +190,13 @@ module register_file #(
       parity_status <= parity_seen;
   end
 
+  // an ACTIVE bit falls at the clk_obs edge where its outcome pulse rises, one clk_cfg edge
+  // before the sticky bit is set, so the pulse is read directly in that window
   always_comb begin
     status_value                = '0;
     status_value[0]             = capture_active;
     status_value[1]             = pass_active;
-    status_value[6:2]           = sticky;
+    status_value[6:2]           = sticky | sticky_set;
     status_value[8 +: TAPS]     = parity_status;
   end
 
