@@ -4,15 +4,17 @@ route_settings = $(shell sed -n '/^# $(1)$$/,/^$$/p' flow/config_route.mk $(VARI
 # the clock tree starts from the variant's placed database, which is built first if it is missing
 # CLOCK_BALANCE and SCAN_REORDER are options of the tree stage's tries, unset in the release flow,
 # and enter the stage hash when set
-PLACED_HASH      := $(firstword $(shell cat $(RESULTS_DIR)/3_place.odb 2>/dev/null | sha256sum))
-CTS_HASH         := $(call hash,$(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/test_distribution.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/electrical.tcl \
+# these hashes are expanded when a recipe runs, because on a clean build the placed database is made
+# by the same make
+PLACED_HASH       = $(firstword $(shell cat $(RESULTS_DIR)/3_place.odb 2>/dev/null | sha256sum))
+CTS_HASH          = $(call hash,$(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/test_distribution.tcl $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/electrical.tcl \
                       $(FLOW_DIR)/hold.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/parasitics.tcl,\
                       $(PLACED_HASH) $(call route_settings,clock tree) $(CLOCK_BALANCE) $(SCAN_REORDER))
-GLOBALROUTE_HASH := $(call hash,$(FLOW_DIR)/route_report.tcl,$(CTS_HASH) $(call route_settings,routing))
+GLOBALROUTE_HASH  = $(call hash,$(FLOW_DIR)/route_report.tcl,$(CTS_HASH) $(call route_settings,routing))
 # detailed routing runs on a fixed twelve threads, with nothing else running beside it
 ROUTE_CORES      := 12
-ROUTE_HASH       := $(call hash,$(FLOW_DIR)/route_eco.tcl,$(GLOBALROUTE_HASH) $(ROUTE_CORES))
-FINAL_HASH       := $(call hash,$(FLOW_DIR)/upper_layer_rc.tcl $(FLOW_DIR)/final_image.py $(FLOW_DIR)/routed_image.tcl \
+ROUTE_HASH        = $(call hash,$(FLOW_DIR)/route_eco.tcl,$(GLOBALROUTE_HASH) $(ROUTE_CORES))
+FINAL_HASH        = $(call hash,$(FLOW_DIR)/upper_layer_rc.tcl $(FLOW_DIR)/final_image.py $(FLOW_DIR)/routed_image.tcl \
                       $(FLOW_DIR)/routed_image.py,$(ROUTE_HASH))
 SIGNOFF_OUT      ?= build/signoff/full
 PYTHON_EXE       ?= python3
