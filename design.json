@@ -64,13 +64,13 @@
       "+test=reset_hard +seed=2",
       "+test=reset_pass +seed=3",
       "+test=reset_act +seed=4",
-      "+test=reset_adapt +seed=5",
+      "+test=reset_adapt,status_edges +seed=5",
       "+test=full_scale +seed=6",
       "+test=apply,apply_timing +seed=7",
       "+test=ports +seed=8",
       "+test=capture,capture_reset +seed=9",
       "+test=collide,loop_round +seed=10",
-      "+test=parity +seed=11",
+      "+test=parity,apply_pass +seed=11",
       "+test=packets +seed=12"
     ]
   },

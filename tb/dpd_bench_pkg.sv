@@ -891,6 +891,7 @@ package dpd_bench_pkg;
     int window_y_q[WINDOW];
 
     lms_pass_model pass;
+    longint pass_start;
     int pass_first_event;
     int pass_master_i[MAX_TAPS][ENTRIES];
     int pass_master_q[MAX_TAPS][ENTRIES];
@@ -948,6 +949,12 @@ package dpd_bench_pkg;
       kept_end = -1;
     endfunction
 
+    // The engine copies an apply only while no pass runs and not before A + 8, so a pass that starts at P
+    // runs wholly on the last apply at or before P - 8. The actuator still switches at A itself.
+    function dpd_config_t lms_config_at(longint p);
+      return config_at(p - 8);
+    endfunction
+
     function void complete_capture(longint t);
       for (int n = 0; n < WINDOW; n++) begin
         window_x_i[n] = in_drive_i[slot(capture_t0 + n)];
@@ -970,9 +977,10 @@ package dpd_bench_pkg;
         return;
       end
 
+      pass_start = capture_last_word + 4;
       pass = new();
       pass.taps = taps;
-      pass.settings = config_at(t);
+      pass.settings = lms_config_at(pass_start);
       pass.inject = registers[REG_CTRL][2];
       for (int n = 0; n < WINDOW; n++) begin
         pass.x_i[n] = window_x_i[n];
@@ -3100,6 +3108,504 @@ package dpd_bench_pkg;
       wait_edges(100);
     endtask
 
+    // packets on chosen edges
+
+    function longint cfg_edge_from(longint t);
+      while (!cfg_edge(t))
+        t++;
+      return t;
+    endfunction
+
+    // the header is driven in the cycle after the clk_cfg edge before the one that takes it
+    task place_at(packet_request r, longint at, string what);
+      if (!cfg_edge(at) || now_edge > at - 5)
+        fail($sformatf("bench: %s cannot be placed at edge %0d from edge %0d", what, at, now_edge));
+      while (now_edge < at - 5)
+        @(posedge port.clk_dpd);
+      issue(r);
+    endtask
+
+    task send_at(packet_request r, longint at, string what);
+      place_at(r, at, what);
+      wait_request(r, 4000);
+      if (r.word_edge.size() == 0 || r.word_edge[0] != at)
+        fail($sformatf("bench: %s header taken at edge %0d, not %0d", what, (r.word_edge.size() > 0) ? r.word_edge[0] : -1, at));
+    endtask
+
+    task apply_at(longint a, string what);
+      packet_request r;
+      r = write_request(REG_APPLY, 1);
+      send_at(r, a - 16, what);
+      if (r.word_edge.size() < 2 || r.word_edge[1] != a - 8)
+        fail($sformatf("bench: %s does not apply at edge %0d", what, a));
+    endtask
+
+    task wait_filling();
+      while (capture_state == CAP_ARMED)
+        @(posedge port.clk_dpd);
+      if (capture_state != CAP_FILLING)
+        fail("capture did not start filling");
+    endtask
+
+    function string from_ending(int offset);
+      return (offset < 0) ? $sformatf("E-%0d", -offset) : $sformatf("E+%0d", offset);
+    endfunction
+
+    // apply during a pass
+
+    packet_request staged[$];
+
+    function compander_t random_compander();
+      compander_t c;
+      int position;
+      position = 0;
+      for (int s = 0; s < 8; s++) begin
+        int slope;
+        slope = random_range(30, 100);
+        c.brk[s] = 16'((s == 0) ? random_range(0, 3000) : s * 5760 + random_range(-400, 400));
+        c.slope[s] = 12'(slope);
+        c.base[s] = 14'(position);
+        position += (5760 * slope) >> 8;
+      end
+      return c;
+    endfunction
+
+    // kind 0 MU_SHIFT, 1 LOOP_GAIN, 2 compander, 3 tap delays, 4 all four
+    function void stage_change(int kind);
+      staged.delete();
+      if (kind == 0 || kind == 4) begin
+        int mu;
+        do
+          mu = random_range(3, 7);
+        while (mu == registers[REG_CONFIG][7:4]);
+        staged.push_back(write_request(REG_CONFIG, mu << 4));
+      end
+      if (kind == 1 || kind == 4)
+        staged.push_back(write_request(REG_LOOP_GAIN, {16'(random_range(-2500, 2500)), 16'(random_range(14000, 18000))}));
+      if (kind == 2 || kind == 4) begin
+        compander_t c;
+        c = random_compander();
+        for (int w = 0; w < 16; w++)
+          staged.push_back(compander_request(c, w));
+      end
+      if (kind == 3 || kind == 4) begin
+        int word;
+        do
+          word = int'(random32() & ((1 << (3 * taps)) - 1));
+        while (word == registers[REG_TAP_DELAY]);
+        staged.push_back(write_request(REG_TAP_DELAY, word));
+      end
+    endfunction
+
+    function lms_pass_model replay_pass(dpd_config_t first, dpd_config_t late, int switch_pair);
+      lms_pass_model m;
+      m = new();
+      m.taps = taps;
+      m.settings = first;
+      m.late_settings = late;
+      m.switch_pair = switch_pair;
+      m.inject = pass.inject;
+      m.x_i = pass.x_i;
+      m.x_q = pass.x_q;
+      m.y_i = pass.y_i;
+      m.y_q = pass.y_q;
+      m.master_i = pass_master_i;
+      m.master_q = pass_master_q;
+      m.run();
+      return m;
+    endfunction
+
+    function int masters_differ(lms_pass_model m);
+      int count;
+      count = 0;
+      for (int k = 0; k < taps; k++)
+        for (int e = 0; e < ENTRIES; e++)
+          if (m.master_i[k][e] != readback_i[k][e] || m.master_q[k][e] != readback_q[k][e])
+            count++;
+      return count;
+    endfunction
+
+    function int models_differ(lms_pass_model a, lms_pass_model b);
+      int count;
+      count = 0;
+      for (int k = 0; k < taps; k++)
+        for (int e = 0; e < ENTRIES; e++)
+          if (a.master_i[k][e] != b.master_i[k][e] || a.master_q[k][e] != b.master_q[k][e])
+            count++;
+      return count;
+    endfunction
+
+    function bit entry_matches(int k, int e);
+      return pass.master_i[k][e] == readback_i[k][e] && pass.master_q[k][e] == readback_q[k][e];
+    endfunction
+
+    // tells which settings the block ran: the other set throughout, or a switch to it at some slot pair
+    function void diagnose_pass(string what, dpd_config_t other);
+      lms_pass_model m;
+      int first;
+      int last;
+      m = replay_pass(other, other, -1);
+      if (masters_differ(m) == 0) begin
+        note($sformatf("%s: the masters are those of the pass run wholly on the other settings", what));
+        return;
+      end
+      first = -1;
+      last = -1;
+      for (int j = 1; j < taps * WINDOW; j++) begin
+        m = replay_pass(pass.settings, other, j);
+        if (masters_differ(m) == 0) begin
+          if (first < 0)
+            first = j;
+          last = j;
+        end
+      end
+      if (first >= 0)
+        note($sformatf("%s: the masters are those of a pass that takes the other settings from tap %0d sample %0d (up to tap %0d sample %0d)",
+                       what, first / WINDOW, first % WINDOW, last / WINDOW, last % WINDOW));
+      else
+        note($sformatf("%s: the masters match neither settings nor a switch between them at any slot pair", what));
+    endfunction
+
+    // masters after a pass against the model, reported at the wrong entry whose last update pair comes first
+    task check_pass_masters(string what, dpd_config_t other);
+      int wrong;
+      int last_pair[MAX_TAPS][ENTRIES];
+      int first;
+      int first_tap;
+      int first_entry;
+      read_masters();
+      wrong = masters_differ(pass);
+      if (wrong == 0)
+        return;
+
+      for (int k = 0; k < MAX_TAPS; k++)
+        for (int e = 0; e < ENTRIES; e++)
+          last_pair[k][e] = -1;
+      for (int p = 0; p < pass.pair_count; p++) begin
+        last_pair[pass.pair_tap[p]][pass.pair_entry[p]] = p;
+        last_pair[pass.pair_tap[p]][pass.pair_entry[p] + 1] = p;
+      end
+      first = -1;
+      first_tap = -1;
+      first_entry = 0;
+      for (int k = 0; k < taps; k++)
+        for (int e = 0; e < ENTRIES; e++)
+          if (!entry_matches(k, e) && (first_tap < 0 || (last_pair[k][e] >= 0 && (first < 0 || last_pair[k][e] < first)))) begin
+            first = last_pair[k][e];
+            first_tap = k;
+            first_entry = e;
+          end
+      if (first >= 0)
+        fail($sformatf("%s: %0d master entries differ from the model; tap %0d entry %0d, last updated by the slot pair of sample %0d, reads (%0d,%0d), expected (%0d,%0d)",
+                       what, wrong, first_tap, first_entry, (pass.pair_slot[first] / 2) % WINDOW,
+                       readback_i[first_tap][first_entry], readback_q[first_tap][first_entry],
+                       pass.master_i[first_tap][first_entry], pass.master_q[first_tap][first_entry]));
+      else
+        fail($sformatf("%s: tap %0d entry %0d, which the pass does not update, reads (%0d,%0d), expected (%0d,%0d)",
+                       what, first_tap, first_entry, readback_i[first_tap][first_entry], readback_q[first_tap][first_entry],
+                       pass.master_i[first_tap][first_entry], pass.master_q[first_tap][first_entry]));
+      diagnose_pass(what, other);
+
+      // go on from what the block holds
+      for (int k = 0; k < taps; k++)
+        for (int e = 0; e < ENTRIES; e++) begin
+          master_i[k][e] = readback_i[k][e];
+          master_q[k][e] = readback_q[k][e];
+        end
+      reload_from_model();
+    endtask
+
+    task pass_with_apply(int kind, int offset, bit near_start, inout dpd_config_t previous);
+      string names[5] = '{"MU_SHIFT", "LOOP_GAIN", "compander", "tap delays", "all four"};
+      string what;
+      longint p;
+      longint a;
+      int delay;
+      bit in_pass;
+      bit in_effect;
+      dpd_config_t old_settings;
+      dpd_config_t new_settings;
+      dpd_config_t other;
+      lms_pass_model m;
+
+      // x[0] is taken 8 edges after the CAPTURE word, so P falls on a clk_cfg edge at delay 11 and between two at delay 10
+      delay = (near_start && offset % 4 == 0) ? 11 : 10;
+      if (registers[REG_LOOP_DELAY] != delay)
+        reg_write(REG_LOOP_DELAY, delay);
+      // a register write takes under 28 edges, so late applies leave room for the writes inside the pass
+      stage_change(kind);
+      in_pass = offset >= 28 * staged.size() + 48;
+      if (!in_pass)
+        foreach (staged[n])
+          send(staged[n]);
+
+      start_capture(1);
+      wait_filling();
+      p = capture_t0 + delay + ((delay % 2 == 0) ? 128 : 129) + 4;
+      a = cfg_edge_from(p + offset);
+      what = $sformatf("pass at edge %0d, %s applied at %s", p, names[kind], (a < p) ? $sformatf("P-%0d", p - a) : $sformatf("P+%0d", a - p));
+      if (near_start && a != p + offset)
+        fail($sformatf("bench: %s, wanted an apply at P%0d", what, offset));
+      if (in_pass) begin
+        while (now_edge < p + 8)
+          @(posedge port.clk_dpd);
+        foreach (staged[n])
+          send(staged[n]);
+      end
+      old_settings = config_at(now_edge);
+      new_settings = config_from_registers();
+      in_effect = a <= p - 8;
+      if (in_effect)
+        note($sformatf("%s, to run on that apply", what));
+      else
+        note($sformatf("%s, to run on the apply before it", what));
+      apply_at(a, what);
+      wait_capture_end();
+      wait_pass_done();
+      if (capture_last_word + 4 != p)
+        fail($sformatf("bench: %s, the pass starts at edge %0d", what, capture_last_word + 4));
+
+      // the stimulus must tell both sets apart, and a switch to the new one at the apply too
+      other = in_effect ? old_settings : new_settings;
+      if (pass.settings != (in_effect ? new_settings : old_settings))
+        fail($sformatf("bench: %s, the model runs the wrong settings", what));
+      m = replay_pass(other, other, -1);
+      if (models_differ(m, pass) == 0)
+        fail($sformatf("bench: %s, the pass gives the same masters on either settings", what));
+      if (a > p && (a - p) / 4 < taps * WINDOW) begin
+        m = replay_pass(pass.settings, new_settings, int'((a - p) / 4));
+        if (models_differ(m, pass) == 0)
+          fail($sformatf("bench: %s, a switch at the apply leaves the masters as they are", what));
+      end
+      check_pass_masters(what, other);
+      previous = old_settings;
+    endtask
+
+    task test_apply_pass();
+      int span;
+      int offsets[10];
+      dpd_config_t previous;
+      bring_up();
+      setup_tones();
+      for (int k = 0; k < MAX_TAPS; k++)
+        for (int e = 0; e < ENTRIES; e++)
+          master_stage(k, e, ((k == 0) ? 262144 : 0) + random_range(-48000, 48000), random_range(-48000, 48000));
+      load_tables();
+      apply_config();
+      in_mode = MODE_SIGNAL;
+      in_on = 1;
+      wait_edges(100);
+
+      // early, middle and late in the pass, then either side of P - 8
+      span = 4 * WINDOW * taps;
+      offsets = '{40, span / 2, span - 24, -10, -6, -2, -8, -4, 0, span / 2 + 100};
+      foreach (offsets[n])
+        pass_with_apply(n % 5, offsets[n], offsets[n] <= 0, previous);
+
+      // the last apply reaches the next pass
+      start_capture(1);
+      wait_capture_end();
+      wait_pass_done();
+      if (pass.settings != config_at(now_edge))
+        fail("bench: the pass after the last apply runs the wrong settings");
+      check_pass_masters("pass after the last apply", previous);
+      probe_tables(8);
+      in_on = 1;
+      wait_edges(200);
+    endtask
+
+    // STATUS on every clk_cfg edge around an ending
+
+    // The read must show 'ongoing' or 'outcome'. It shows 'ongoing' when its data word leaves by edge 'unended',
+    // and 'outcome' when its header is taken at edge 'ended' or later.
+    task status_at(longint at, int ongoing, int outcome, longint unended, longint ended, string what, output int value);
+      packet_request r;
+      r = make_request((OP_REG_READ << 28) | REG_STATUS);
+      r.expect_status = ST_OK;
+      send_at(r, at, what);
+      value = (r.response.size() > 1) ? r.response[1] : -1;
+      if (value != ongoing && value != outcome)
+        fail($sformatf("%s: STATUS %02h with the header at edge %0d, expected %02h or %02h", what, value, at, ongoing, outcome));
+      else if (value != ongoing && r.response_edge.size() > 1 && r.response_edge[1] <= unended)
+        fail($sformatf("%s: STATUS %02h sent at edge %0d, before the ending at %0d, expected %02h", what, value, r.response_edge[1], unended, ongoing));
+      else if (value != outcome && at >= ended)
+        fail($sformatf("%s: STATUS %02h with the header at edge %0d, at or after %0d, expected %02h", what, value, at, ended, outcome));
+    endtask
+
+    // a sweep shows 'ongoing' and then 'outcome', and never goes back
+    function void check_sweep(string what, int offsets[$], int values[$], int ongoing, int outcome, bit reach_ongoing = 1);
+      int last_ongoing;
+      int first_outcome;
+      last_ongoing = -1;
+      first_outcome = -1;
+      foreach (values[n]) begin
+        if (values[n] == ongoing)
+          last_ongoing = n;
+        if (values[n] == outcome && first_outcome < 0)
+          first_outcome = n;
+      end
+      if (!reach_ongoing && last_ongoing < 0 && first_outcome == 0) begin
+        note($sformatf("%s: STATUS %02h with the header from %s", what, outcome, from_ending(offsets[0])));
+        return;
+      end
+      if (last_ongoing < 0 || first_outcome < 0) begin
+        fail($sformatf("bench: %s, reads from %s to %s never show both %02h and %02h", what,
+                       from_ending(offsets[0]), from_ending(offsets[offsets.size() - 1]), ongoing, outcome));
+        return;
+      end
+      if (last_ongoing > first_outcome)
+        fail($sformatf("%s: STATUS %02h with the header at %s after %02h at %s", what, ongoing, from_ending(offsets[last_ongoing]),
+                       outcome, from_ending(offsets[first_outcome])));
+      note($sformatf("%s: STATUS %02h with the header up to %s, %02h from %s", what, ongoing, from_ending(offsets[last_ongoing]),
+                     outcome, from_ending(offsets[first_outcome])));
+    endfunction
+
+    task drop_input_at(longint t);
+      fork
+        begin
+          while (now_edge < t - 1)
+            @(posedge port.clk_dpd);
+          in_script_valid.push_back(0);
+          in_script_i.push_back(0);
+          in_script_q.push_back(0);
+        end
+      join_none
+    endtask
+
+    task test_status_edges();
+      int offsets[$];
+      int values[$];
+      int pass_values[$];
+      int value;
+      longint ending;
+      bring_up();
+      setup_tones();
+      shape_tables(0);
+      load_tables();
+      in_mode = MODE_SIGNAL;
+      in_on = 1;
+      wait_edges(100);
+      for (int offset = -12; offset <= 52; offset += 4)
+        offsets.push_back(offset);
+
+      // capture without update, E the edge of the word with y[127]
+      reg_write(REG_LOOP_DELAY, 40);
+      foreach (offsets[n]) begin
+        clear_status();
+        reg_write(REG_CAPTURE, 1);
+        wait_filling();
+        ending = capture_last_word;
+        status_at(ending + offsets[n], 'h01, 'h04, ending, NEVER, $sformatf("capture end at %s", from_ending(offsets[n])), value);
+        values.push_back(value);
+        wait_capture_end();
+      end
+      check_sweep("capture end", offsets, values, 'h01, 'h04);
+
+      // capture with update, E the word with y[127], then P plus two edges a slot
+      values.delete();
+      reg_write(REG_LOOP_DELAY, LATENCY + amplifier_delay);
+      foreach (offsets[n]) begin
+        clear_status();
+        reg_write(REG_CAPTURE, 3);
+        wait_filling();
+        ending = capture_last_word;
+        status_at(ending + offsets[n], 'h01, 'h06, ending, ending + 4, $sformatf("handover at %s", from_ending(offsets[n])), value);
+        values.push_back(value);
+        ending += 4 + 4 * WINDOW * taps;
+        status_at(ending + offsets[n], 'h06, 'h0C, ending - 2, NEVER, $sformatf("pass end at %s", from_ending(offsets[n])), value);
+        pass_values.push_back(value);
+        wait_pass_done();
+      end
+      check_sweep("handover", offsets, values, 'h01, 'h06);
+      check_sweep("pass end", offsets, pass_values, 'h06, 'h0C);
+      check_tables();
+
+      // input gap at x[60], E its edge
+      values.delete();
+      reg_write(REG_LOOP_DELAY, 300);
+      foreach (offsets[n]) begin
+        clear_status();
+        reg_write(REG_CAPTURE, 3);
+        wait_filling();
+        ending = capture_t0 + 60;
+        drop_input_at(ending);
+        status_at(ending + offsets[n], 'h01, 'h20, ending, NEVER, $sformatf("input gap at %s", from_ending(offsets[n])), value);
+        values.push_back(value);
+        wait_capture_end();
+      end
+      check_sweep("input gap", offsets, values, 'h01, 'h20);
+      clear_status();
+      status_soft_reset();
+    endtask
+
+    // A pass on y = x under unity loop gain updates nothing, so an abandoned one leaves the tables whole.
+    task settle_quiet_pass();
+      if (!pass_abandoned) begin
+        fail("pass was expected to be abandoned");
+        return;
+      end
+      for (int k = 0; k < taps; k++)
+        for (int e = 0; e < ENTRIES; e++)
+          if (pass.master_i[k][e] != pass_master_i[k][e] || pass.master_q[k][e] != pass_master_q[k][e])
+            fail($sformatf("bench: the quiet pass moves tap %0d entry %0d", k, e));
+      truncate_events(pass_first_event);
+      pass_abandoned = 0;
+    endtask
+
+    task status_soft_reset();
+      int offsets[$];
+      int values[$];
+      int value;
+      longint ending;
+      packet_request r;
+      fb_linear = 1;
+      amplifier_delay = 40;
+      reg_write(REG_LOOP_DELAY, amplifier_delay);
+      wait_edges(100);
+
+      // E is the edge of the CTRL data word. The next header can follow at E + 16 at the soonest, by when
+      // the abandonment may already show.
+      for (int offset = 16; offset <= 52; offset += 4)
+        offsets.push_back(offset);
+
+      // in a capture
+      foreach (offsets[n]) begin
+        clear_status();
+        reg_write(REG_CAPTURE, 1);
+        wait_filling();
+        ending = capture_t0 + 60;
+        r = write_request(REG_CTRL, CTRL_ADAPT_SRST);
+        place_at(r, ending - 8, "ADAPT_SRST in a capture");
+        status_at(ending + offsets[n], 'h01, 'h10, ending, NEVER, $sformatf("ADAPT_SRST in a capture at %s", from_ending(offsets[n])), value);
+        values.push_back(value);
+        if (r.word_edge.size() < 2 || r.word_edge[1] != ending)
+          fail("bench: ADAPT_SRST in a capture written at the wrong edge");
+        write_control(0);
+      end
+      check_sweep("ADAPT_SRST in a capture", offsets, values, 'h01, 'h10, 0);
+
+      // in a pass
+      values.delete();
+      foreach (offsets[n]) begin
+        clear_status();
+        reg_write(REG_CAPTURE, 3);
+        wait_filling();
+        ending = cfg_edge_from(capture_last_word + 4 + 400);
+        r = write_request(REG_CTRL, CTRL_ADAPT_SRST);
+        place_at(r, ending - 8, "ADAPT_SRST in a pass");
+        status_at(ending + offsets[n], 'h06, 'h14, ending, NEVER, $sformatf("ADAPT_SRST in a pass at %s", from_ending(offsets[n])), value);
+        values.push_back(value);
+        if (r.word_edge.size() < 2 || r.word_edge[1] != ending)
+          fail("bench: ADAPT_SRST in a pass written at the wrong edge");
+        write_control(0);
+        settle_quiet_pass();
+      end
+      check_sweep("ADAPT_SRST in a pass", offsets, values, 'h06, 'h14, 0);
+      clear_status();
+      check_tables();
+      wait_edges(100);
+    endtask
+
     task reset_scenario();
       in_on = 0;
       in_mode = MODE_SIGNAL;
@@ -3134,6 +3640,8 @@ package dpd_bench_pkg;
         "loop_round": test_loop_round();
         "parity": test_parity();
         "packets": test_packets();
+        "apply_pass": test_apply_pass();
+        "status_edges": test_status_edges();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask

@@ -206,6 +206,11 @@ package dpd_model_pkg;
   class lms_pass_model;
     int taps;
     dpd_config_t settings;
+
+    // pairs from switch_pair on run with late_settings, to tell where a pass changed settings
+    dpd_config_t late_settings;
+    int switch_pair = -1;
+
     int x_i[WINDOW];
     int x_q[WINDOW];
     int y_i[WINDOW];
@@ -233,10 +238,9 @@ package dpd_model_pkg;
       pair_count = 0;
 
       for (int k = 0; k < taps; k++) begin
-        int delay;
-        delay = int'(settings.tap_delay[k]);
-
         for (int n = 0; n < WINDOW; n++) begin
+          dpd_config_t used;
+          int delay;
           indexed_sample_t u;
           int r;
           longint normal_i;
@@ -250,6 +254,8 @@ package dpd_model_pkg;
           int shift;
           int entry;
 
+          used = (switch_pair >= 0 && k * WINDOW + n >= switch_pair) ? late_settings : settings;
+          delay = int'(used.tap_delay[k]);
           if (n < delay) begin
             for (int slot = 0; slot < 2; slot++) begin
               slot_tap[slot_count] = k;
@@ -260,11 +266,11 @@ package dpd_model_pkg;
             continue;
           end
 
-          u = index_sample(settings.compander, x_i[n - delay], x_q[n - delay]);
+          u = index_sample(used.compander, x_i[n - delay], x_q[n - delay]);
           r = magnitude(x_i[n - delay], x_q[n - delay]);
 
-          normal_i = longint'(y_i[n]) * sign16(settings.loop_gain_i) - longint'(y_q[n]) * sign16(settings.loop_gain_q);
-          normal_q = longint'(y_i[n]) * sign16(settings.loop_gain_q) + longint'(y_q[n]) * sign16(settings.loop_gain_i);
+          normal_i = longint'(y_i[n]) * sign16(used.loop_gain_i) - longint'(y_q[n]) * sign16(used.loop_gain_q);
+          normal_q = longint'(y_i[n]) * sign16(used.loop_gain_q) + longint'(y_q[n]) * sign16(used.loop_gain_i);
           normal_i = saturate((normal_i + 8192) >>> 14, -32768, 32767);
           normal_q = saturate((normal_q + 8192) >>> 14, -32768, 32767);
 
@@ -286,8 +292,8 @@ package dpd_model_pkg;
             int target;
             weight = (slot == 0) ? 256 - int'(u.fraction) : int'(u.fraction);
             target = entry + slot;
-            master_i[k][target] = master_update(master_i[k][target], lms_delta(direction_i, weight, shift, int'(settings.mu_shift)));
-            master_q[k][target] = master_update(master_q[k][target], lms_delta(direction_q, weight, shift, int'(settings.mu_shift)));
+            master_i[k][target] = master_update(master_i[k][target], lms_delta(direction_i, weight, shift, int'(used.mu_shift)));
+            master_q[k][target] = master_update(master_q[k][target], lms_delta(direction_q, weight, shift, int'(used.mu_shift)));
             slot_tap[slot_count] = k;
             slot_entry[slot_count] = target;
             slot_writes[slot_count] = 1;
