@@ -243,6 +243,21 @@ at the apply edge. The assertions ``staging_check`` and ``apply_edge_held`` chec
 this in every bench run. The design review (section *Compander configuration
 refresh path*) works the cases through.
 
+The LMS engine reads its values at several stages of a slot: the tap delays when
+it fetches the regressor, the compander in its index unit, ``LOOP_GAIN`` at the
+feedback multipliers and ``MU_SHIFT`` at the delta stage. So that every slot of a
+pass uses one set, ``adapt_shadow`` keeps only the apply-edge shadows of
+``MU_SHIFT`` and ``LOOP_GAIN``, and gives the engine a copy of all four values
+that it loads while no pass is active, once eight ``clk_dpd`` edges have passed
+since the last apply. The compander and the tap delays of that copy come from the
+actuator's active copies, which have switched by edges *A* + 4 and *A* + 7, so
+the LMS keeps no second copy of the compander. A copy edge that is also the next
+apply edge still takes the old shadows. A pass that starts at edge *P* therefore
+uses the last apply with *A* <= *P* - 8, as the interface specification states.
+The copy's 342 bits (345 at three taps) from the actuator are single-cycle
+``clk_dpd`` to ``clk_obs`` paths with no exception, and the assertion
+``copy_held`` checks in every bench run that no copy is taken during a pass.
+
 
 Clocking
 --------
