@@ -3381,6 +3381,115 @@ package dpd_bench_pkg;
       previous = old_settings;
     endtask
 
+    // register writes behind an apply
+
+    task send_change(int kind);
+      stage_change(kind);
+      foreach (staged[n])
+        send(staged[n]);
+    endtask
+
+    function dpd_config_t with_register_gain(dpd_config_t c);
+      dpd_config_t programmed;
+      programmed = config_from_registers();
+      c.mu_shift = programmed.mu_shift;
+      c.loop_gain_i = programmed.loop_gain_i;
+      c.loop_gain_q = programmed.loop_gain_q;
+      return c;
+    endfunction
+
+    // the pass just run must be on 'expected', and 'other' must give it different masters
+    function void check_pass_settings(string what, dpd_config_t expected, dpd_config_t other);
+      lms_pass_model m;
+      if (pass.settings != expected)
+        fail($sformatf("bench: %s, the model runs the wrong settings", what));
+      m = replay_pass(other, other, -1);
+      if (models_differ(m, pass) == 0)
+        fail($sformatf("bench: %s, the unapplied values give the same masters", what));
+    endfunction
+
+    task writes_behind_apply();
+      dpd_config_t current;
+      dpd_config_t first;
+      dpd_config_t rewritten;
+      dpd_config_t second;
+      longint p;
+      longint a;
+      int value;
+      string what;
+
+      // apply at P - 4, then all four rewritten while the engine holds the apply back for the pass; away from
+      // a pass no write reaches the registers before A + 8, as the next header is taken at A + 8 at the soonest
+      if (registers[REG_LOOP_DELAY] != 11)
+        reg_write(REG_LOOP_DELAY, 11);
+      send_change(0);
+      send_change(1);
+      send_change(3);
+      current = config_at(now_edge);
+      first = config_from_registers();
+      start_capture(1);
+      wait_filling();
+
+      // P on a clk_cfg edge at loop delay 11
+      p = capture_t0 + 11 + 129 + 4;
+      a = cfg_edge_from(p - 4);
+      if (a != p - 4)
+        fail($sformatf("bench: pass at edge %0d, no clk_cfg edge at P-4", p));
+      apply_at(a, $sformatf("apply at P-%0d", p - a));
+      send_change(0);
+      send_change(1);
+      rewritten = with_register_gain(first);
+      if (now_edge >= p + 4 * WINDOW * taps)
+        fail($sformatf("bench: MU_SHIFT and LOOP_GAIN rewritten by edge %0d, after the pass at %0d ends", now_edge, p));
+      send_change(2);
+      send_change(3);
+      wait_capture_end();
+      wait_pass_done();
+      if (capture_last_word + 4 != p)
+        fail($sformatf("bench: the pass starts at edge %0d, not %0d", capture_last_word + 4, p));
+
+      // masters read only after the next pass
+      if (pass.settings != current)
+        fail($sformatf("bench: pass at edge %0d, apply at P-4, the model runs the wrong settings", p));
+
+      // from here the input is off from the end of each window to its check, so a pass on the wrong values
+      // shows in the masters rather than first in the outputs
+      start_capture(1);
+      wait_capture_end();
+      in_on = 0;
+      p = capture_last_word + 4;
+
+      // apply early in the pass, then rewrite all four without an apply
+      send_change(0);
+      send_change(1);
+      second = config_from_registers();
+      a = cfg_edge_from(now_edge + 24);
+      apply_at(a, $sformatf("apply at P+%0d", a - p));
+      send_change(0);
+      send_change(1);
+      reg_read(REG_CONFIG, value);
+      reg_read(REG_LOOP_GAIN, value);
+      if (now_edge >= p + 4 * WINDOW * taps)
+        fail($sformatf("bench: MU_SHIFT and LOOP_GAIN rewritten by edge %0d, after the pass at %0d ends", now_edge, p));
+      send_change(2);
+      send_change(3);
+      wait_pass_done();
+      what = $sformatf("pass at edge %0d, after an apply at P-4 of the pass before with all four written behind it", p);
+      check_pass_settings(what, first, rewritten);
+      check_pass_masters(what, rewritten);
+      in_on = 1;
+
+      // the next pass runs on the apply, not on the writes behind it
+      start_capture(1);
+      wait_capture_end();
+      in_on = 0;
+      wait_pass_done();
+      what = $sformatf("pass at edge %0d, after an apply at P+%0d of the pass at %0d with all four written behind it", capture_last_word + 4, a - p, p);
+      check_pass_settings(what, second, with_register_gain(second));
+      check_pass_masters(what, with_register_gain(second));
+      in_on = 1;
+    endtask
+
     task test_apply_pass();
       int span;
       int offsets[10];
@@ -3412,6 +3521,8 @@ package dpd_bench_pkg;
       probe_tables(8);
       in_on = 1;
       wait_edges(200);
+
+      writes_behind_apply();
     endtask
 
     // STATUS on every clk_cfg edge around an ending
