@@ -188,11 +188,11 @@ the value at 3 where the review used it. The testbench runs are at ``TAPS`` = 2.
        before the edges in the start-up table. The testbench only holds ``rst_n``
        for 20 edges or more.
      - medium
-     - Open. It is proposed that the interface specification states that the
-       start-up table holds when ``rst_n`` is sampled low at 17 or more
-       consecutive ``clk_dpd`` edges, and that a shorter pulse resets all domains
-       without a fixed phase. The integration notes require the minimum.
-     - ``reset_hard`` once the rule is stated
+     - The interface specification (section *Reset and clock start-up*) requires
+       ``rst_n`` to be sampled low for at least 17 ``clk_dpd`` edges. The
+       integration notes repeat the minimum and state that a shorter pulse leaves
+       the divided clocks without a fixed phase.
+     - none
    * - 20
      - At power-up the divider state is random and may stop the divided clocks
        before any ``clk_obs`` or ``clk_cfg`` edge, while the registered domain
@@ -202,43 +202,55 @@ the value at 3 where the review used it. The testbench runs are at ``TAPS`` = 2.
        (5 and 7) from power-up state before they are reset. Four-state simulation
        does not show it, because X clock edges clock the registered resets.
      - low
-     - Open. It is proposed that the divider keeps running during ``rst_n`` until
-       the registered resets of ``clk_obs`` and ``clk_cfg`` are asserted.
-     - none yet
+     - The dividers run on for 16 ``clk_dpd`` cycles after ``rst_n`` falls
+       (interface specification, section *Reset and clock start-up*). In
+       ``clock_reset`` the divider also runs until the registered resets of
+       ``clk_obs`` and ``clk_cfg`` are both asserted, which covers the power-up
+       state.
+     - none
    * - 21
      - The host writes ``START`` while ``ACT_SRST`` is held. The interface
        specification does not say whether the capture arms. If it does, it stays
        armed with no input, and table and capture packets get BUSY until the
        soft reset is cleared or ``ADAPT_SRST`` is pulsed.
      - low
-     - Open. It is proposed that a ``START`` while either soft reset is set is
-       ignored and sets ``START_IGNORED``.
-     - none yet
+     - A ``START`` while either soft reset is set is abandoned at once and sets
+       ``ABANDON_RESET``, so no capture stays armed (interface specification,
+       section *Reset and clock start-up*). A ``START`` while a pass runs under
+       ``ACT_SRST`` is ignored and sets ``START_IGNORED``.
+     - none
    * - 22
      - ``ACT_SRST`` is set during a pass. The interface specification says both
        that either soft reset abandons a pass and that ``ACT_SRST`` leaves the LMS
        engine alone, and the testbench accepts either outcome.
      - low
-     - Open. It is proposed that ``ACT_SRST`` abandons a capture and lets a
-       running pass finish, because the pass reads only the capture buffer.
-     - ``reset_act`` once the outcome is fixed
+     - ``ACT_SRST`` abandons a capture, and a running pass runs on through it
+       (interface specification, section *Reset and clock start-up*). The pass
+       reads only the capture buffer.
+     - none (``reset_act`` sets ``ACT_SRST`` in a pass but also accepts an
+       abandoned pass)
    * - 23
      - The host applies a new compander while a capture is filling. The actuator
        switches in the middle of the input window, but the pass indexes the whole
        window with the new compander. It updates entries that the actuator did
        not use, without an error.
      - low
-     - The integration notes require an apply only while ``CAPTURE_ACTIVE`` and
-       ``PASS_ACTIVE`` are low.
-     - software rule, not tested
+     - The outcome is specified (interface specification, section
+       *Configuration and apply*). The actuator uses the new compander for
+       samples accepted at *A* and later. Every slot of a pass that starts at edge
+       *P* uses the values of the last apply with *A* <= *P* - 8, so an apply
+       during a capture reaches the pass that follows it if *A* <= *P* - 8, and an
+       apply during a pass reaches a later pass.
+     - ``apply_pass`` (applies from *P* - 10 to late in a pass), ``apply_timing``
+       (switch sample of the actuator)
    * - 24
      - A host sends a whole ``TABLE_WRITE`` before it reads responses. If the
        block sent the response after the header, with ``pkt_in_ready`` low while it
        is sent, the host and the block would wait for each other.
      - low
-     - Open. It is proposed that the interface specification states that a
-       response is sent after the last payload word of its request is accepted.
-     - none yet
+     - The response is sent after the last payload word of its request has been
+       accepted (interface specification, section *Packet port*).
+     - none
 
 
 Compander configuration refresh path
@@ -743,3 +755,83 @@ now in the specification, the flow or the locked limits.
        synthesized netlist and the floorplan check holds in CI, so no run chooses
        it.
      - the floorplan check on d02 (54.01%, 4.014 : 1)
+
+
+LMS configuration copy and status at an ending
+----------------------------------------------
+
+Two faults of the RTL at both tap counts led to a change in ``adapt_shadow`` and
+``register_file`` (specification, *Configuration shadows*, and interface
+specification, *Configuration and apply* and *Registers*). The change was read
+against the requirements by working the cases below through it. Rows 52 to 57
+give them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 52
+     - An apply during a pass loaded every LMS shadow at one edge, while the
+       engine reads the tap delays, the compander, ``LOOP_GAIN`` and
+       ``MU_SHIFT`` at different stages of a slot. Slots in flight took some
+       values old and some new, ``MU_SHIFT`` switching 7 to 11 slots before
+       ``LOOP_GAIN``.
+     - high
+     - The engine reads a copy of all four values that is loaded only while no
+       pass is active, so every slot of a pass that starts at edge *P* uses the
+       last apply with *A* <= *P* - 8. An apply during a pass reaches a later
+       pass.
+     - ``apply_pass`` at ``TAPS`` = 2 and 3
+   * - 53
+     - With the compander changed between the two slots of a pair, the pair
+       joined masters indexed by two companders, and the bank write put the first
+       slot's master into the second slot's entry. The actuator then used a gain
+       that no table read shows.
+     - high
+     - As row 52: a pair never sees two companders.
+     - ``apply_pass`` (the actuator's check of every output against the banks)
+   * - 54
+     - An apply just before a pass starts: the actuator's tap delays switch at
+       *A* + 7 and its compander at *A* + 4, so a copy taken at the pass start
+       edge *P* = *A* + 4 would join the new ``MU_SHIFT`` and ``LOOP_GAIN``
+       with the old tap delays.
+     - high
+     - The copy waits until eight ``clk_dpd`` edges have passed since the last
+       apply edge, so both actuator copies have switched.
+     - ``apply_pass`` (applies at *P* - 10, *P* - 8, *P* - 6, *P* - 4,
+       *P* - 2 and *P*)
+   * - 55
+     - Two applies eight edges apart, the second at the first one's copy edge:
+       if the second apply blocked the copy, a pass starting at that edge would
+       run on the apply before the first.
+     - medium
+     - A copy edge that is also an apply edge still copies, and takes the old
+       shadows, so a pass at *P* uses the apply at *P* - 8.
+     - none, worked through from ``adapt_shadow``
+   * - 56
+     - The register file's outputs are held for two ``clk_cfg`` cycles before an
+       apply only, so a copy of the compander taken later from the register file
+       could pick up a write that was never applied.
+     - high
+     - The copy takes the compander and the tap delays from the actuator's active
+       copies and ``MU_SHIFT`` and ``LOOP_GAIN`` from the apply-edge shadows,
+       never from the register file. The multicycle path into the adaptation
+       shadows covers only those two shadows.
+     - ``apply_pass`` (``MU_SHIFT``, ``LOOP_GAIN``, compander and tap delays
+       written without an apply behind an apply at *P* - 4 and behind one
+       during a pass)
+   * - 57
+     - ``STATUS`` took the ACTIVE bits live from ``clk_obs`` and the outcome bits
+       from the sticky register, which samples the two-cycle outcome pulse at a
+       ``clk_cfg`` edge. A read at that edge found ACTIVE low and no outcome
+       (0x00 after a capture, 0x04 at a pass end, 0x02 at the handover).
+     - medium
+     - ``STATUS`` bits 6:2 read the sticky bits together with the pulses that set
+       them, at capture end, gap and reset abandonment, the handover, pass end
+       and pass abandonment.
+     - ``status_edges`` at ``TAPS`` = 2 and 3

@@ -166,13 +166,18 @@ A capture in progress is abandoned by either soft reset and by ``rst_n``, and a
 pass in progress by ``ADAPT_SRST`` and by ``rst_n``; ``STATUS.ABANDON_RESET`` is set
 (for ``rst_n``, the status itself is reset, so the bit is not set). A pass runs
 on through ``ACT_SRST``. A ``START`` while ``ACT_SRST`` or ``ADAPT_SRST`` is set is
-abandoned at once and sets ``ABANDON_RESET``. Table and capture packets received while ``ADAPT_SRST`` is set
+abandoned at once and sets ``ABANDON_RESET``, and no ``STATUS`` read shows it with
+``CAPTURE_ACTIVE`` set. A ``START`` while a pass runs under ``ACT_SRST`` is instead
+ignored and sets ``START_IGNORED``, as is any ``START`` while a capture or pass is
+active. Table and capture packets received while ``ADAPT_SRST`` is set
 are answered with status RESET and touch no memory. Register packets are always
 served. The shadow registers are reset only by ``rst_n``; an apply received while
-either soft reset is set loads every shadow as usual. The first sample after
-``ACT_SRST`` is cleared can be accepted at the first ``clk_dpd`` edge after the
-clear reaches the actuator; the bench drives a sample in every cycle and checks
-that the first one with ``out_valid`` high afterwards is correct.
+either soft reset is set loads every shadow as usual.
+
+With *W* the ``clk_cfg`` edge at which the data word of the ``CTRL`` write is
+accepted, setting ``ACT_SRST`` puts the last output sample in the cycle ending at
+edge *W* + 6, and ``in_valid`` has no effect from edge *W* + 4. After a clear
+written the same way, the first sample is accepted at edge *W* + 6.
 
 
 Number formats
@@ -241,7 +246,9 @@ Tap *k* reads its gain table *G_k*, stored as an even bank (entries 0, 2, ..., 6
 at address *e*/2) and an odd bank (entries 1, 3, ..., 63 at address (*e*-1)/2).
 Entries *e* and *e*+1 are read together: the even bank at (*e*+1) >> 1 and the
 odd bank at *e* >> 1. A bank word whose parity fails reads as gain 0 and sets
-``STATUS.PARITY_ERR[k]``. Per component:
+``STATUS.PARITY_ERR[k]``. Only the reads made for accepted samples set the flag,
+in bypass as well, and a cycle without an accepted sample reads no bank. Per
+component:
 
 - *g* = *lo* + (((*hi* - *lo*) x *λ*) >> 8), with *lo* = *G_k*\[*e*\] and *hi* = *G_k*\[*e*+1\]
 - *p_k* = *u* x *g* as a complex product at full precision:
@@ -304,7 +311,9 @@ re-pairs the feedback across words, so every delay is captured exactly.
 Both windows must be contiguous. If ``in_valid`` is low at any edge from *x*\[0\]
 to *x*\[127\], or ``fb_valid`` is low at any ``clk_obs`` edge whose word holds a
 sample of the feedback window, the capture is abandoned before any table is
-touched, the memory ports are released, and ``STATUS.ABANDON_GAP`` is set.
+touched, the memory ports are released, and ``STATUS.ABANDON_GAP`` is set. A
+filling capture that meets both a gap and a soft reset sets either
+``ABANDON_GAP`` or ``ABANDON_RESET``, never both, and which one is not specified.
 
 The capture buffer holds 128 words of 64 bits. Word *w* (0 to 63) holds
 *x*\[2*w*\] in bits 31:0 and *x*\[2*w*+1\] in bits 63:32, and word 64 + *w* holds
@@ -355,6 +364,10 @@ After the second slot, both bank words, *G_k*\[*e*\] and *G_k*\[*e*+1\], are wri
 at one ``clk_obs`` edge, each component as sat((*M* + 8) >> 4, -32767, 32767).
 The pass ends with ``STATUS.PASS_DONE`` set and the memory ports released.
 
+A pass cut by ``ADAPT_SRST`` or ``rst_n`` leaves a prefix of its master updates
+and a prefix of its pair writes, never half a pair. Until those entries are next
+written, the master tables can be up to three slots ahead of the banks.
+
 
 Bank and table words
 --------------------
@@ -394,7 +407,7 @@ one response, in order. A request header is followed by its payload words:
    * - 3
      - TABLE_WRITE
      - [23:16] count - 1, [15:8] tap *k*, [7:0] first entry
-     - 2 words per entry: I, then Q, in bits 19:0
+     - 2 words per entry: I, then Q, in bits 19:0 (bits 31:20 ignored)
      - none
    * - 4
      - TABLE_READ
@@ -407,7 +420,8 @@ one response, in order. A request header is followed by its payload words:
      - none
      - 2 words per capture word: bits 31:0, then 63:32
 
-Bits [27:24] of a header are ignored. The response header is
+Header bits that no field uses are ignored: bits 27:24 of every header, 23:8
+of REG_WRITE and REG_READ, and 15:8 of CAPTURE_READ. The response header is
 {opcode [31:28], status [27:24], request header [23:0]}. Data words follow only
 with status OK.
 
@@ -435,11 +449,14 @@ with status OK.
      - any other opcode
 
 Status is decided on the header, in the order MALFORMED, BAD_ARG, RESET, BUSY.
-A request with an error status still consumes its payload and discards it. A
-MALFORMED request has no payload: the next word is taken as a header.
+A request with an error status still consumes its payload and discards it,
+without waiting for a pass. A MALFORMED request has no payload: the next word is
+taken as a header.
 
 Table writes set the master entry and write its bank word, rounded as for the
-LMS, to the even or odd bank of the entry. Table and capture requests need the
+LMS, to the even or odd bank of the entry. A table write has reached the master
+tables and the banks when its response is sent, and only a request still in
+progress can be cut to a prefix of its entries. Table and capture requests need the
 ``clk_obs`` memory ports. While an LMS pass owns them, a table or capture request
 waits with ``pkt_in_ready`` low after its header until the pass ends; table and
 capture requests never wait on an armed or filling capture (they get BUSY), so
@@ -484,7 +501,7 @@ Registers
      - [0] START, [1] UPDATE (run the LMS pass after the capture)
    * - 0x04
      - ``STATUS``
-     - RO, W1C
+     - W1C
      - 0
      - [0] CAPTURE_ACTIVE (RO), [1] PASS_ACTIVE (RO), [2] CAPTURE_DONE,
        [3] PASS_DONE, [4] ABANDON_RESET, [5] ABANDON_GAP, [6] START_IGNORED,
