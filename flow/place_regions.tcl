@@ -22,28 +22,3 @@ foreach inst $members {
 }
 utl::info FLW 990 [format "Index fence from %.1f um, %.1f um wide: %d cells, %.1f um2." $actuator_west $fence_width \
   [llength $members] $index_area]
-
-# LMS copy region
-# the engine's copy of the applied values and the LMS index unit that reads it stay in the capture
-# and LMS zone, beside the engine. The copy's 336 compander inputs come from the actuator's copy at
-# the west end, and without the region they drew both there (run f13), where their clk_obs
-# registers ran 98 ps ahead of the engine's.
-set copy_area 0.0
-set members {}
-foreach inst [$block getInsts] {
-  if {[string match shadows/* [$inst getName]] || [string match lms/lag_index/* [$inst getName]]} {
-    set master [$inst getMaster]
-    set copy_area [expr {$copy_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    lappend members $inst
-  }
-}
-set region [odb::dbRegion_create $block lms_copy_region]
-odb::dbBox_create $region [expr {int(round(round($lms_west / 0.054) * 0.054 * $dbu))}] [expr {int($core_south * $dbu)}] \
-  [expr {int(round(round($packet_west / 0.054) * 0.054 * $dbu))}] [expr {int($core_north * $dbu)}]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region lms_copy_region]
-foreach inst $members {
-  $group addInst $inst
-}
-utl::info FLW 909 [format "LMS copy region from %.1f to %.1f um: %d cells, %.1f um2." $lms_west $packet_west \
-  [llength $members] $copy_area]
