@@ -21,10 +21,6 @@ module actuator #(
   input  [8*16-1:0]     cfg_comp_brk,
   input  [8*12-1:0]     cfg_comp_slope,
   input  [8*14-1:0]     cfg_comp_base,
-  output [3*TAPS-1:0]   applied_tap_delay,
-  output [8*16-1:0]     applied_comp_brk,
-  output [8*12-1:0]     applied_comp_slope,
-  output [8*14-1:0]     applied_comp_base,
   input                 bank_wclk,
   input  [TAPS-1:0]     bank_wen_even,
   input  [TAPS-1:0]     bank_wen_odd,
@@ -79,11 +75,6 @@ module actuator #(
     .comp_slope     (comp_slope),
     .comp_base      (comp_base)
   );
-
-  assign applied_tap_delay  = tap_delay;
-  assign applied_comp_brk   = comp_brk;
-  assign applied_comp_slope = comp_slope;
-  assign applied_comp_base  = comp_base;
 
   // input register
   logic [15:0] input_i;

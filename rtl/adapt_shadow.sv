@@ -6,13 +6,14 @@ module adapt_shadow #(
   input                     rst_n,
   input                     apply,
   input                     pass_active,
+  output logic              load_pending,
 
   input        [3:0]        cfg_mu_shift,
   input        [31:0]       cfg_loop_gain,
-  input        [3*TAPS-1:0] applied_tap_delay,
-  input        [8*16-1:0]   applied_comp_brk,
-  input        [8*12-1:0]   applied_comp_slope,
-  input        [8*14-1:0]   applied_comp_base,
+  input        [3*TAPS-1:0] cfg_tap_delay,
+  input        [8*16-1:0]   cfg_comp_brk,
+  input        [8*12-1:0]   cfg_comp_slope,
+  input        [8*14-1:0]   cfg_comp_base,
 
   output logic [3:0]        mu_shift,
   output logic [31:0]       loop_gain,
@@ -29,14 +30,13 @@ module adapt_shadow #(
     return value;
   endfunction
 
-  logic       apply_seen;
-  logic       load;
-  logic       load_clk;
-  logic [3:0] applied_mu_shift;
-  logic [31:0] applied_loop_gain;
+  logic apply_seen;
+  logic apply_edge;
+  logic load;
+  logic load_clk;
 
-  // the apply pulse spans two clk_obs edges, so load at the second, which is the
-  // clk_cfg edge where the clk_dpd shadows load too
+  // the apply pulse spans two clk_obs edges, so take the second, which is the clk_cfg edge
+  // where the clk_dpd shadows load too
   always_ff @(posedge clk) begin
     if (!rst_n)
       apply_seen <= 1'b0;
@@ -44,7 +44,20 @@ module adapt_shadow #(
       apply_seen <= apply;
   end
 
-  assign load = apply && apply_seen;
+  assign apply_edge = apply && apply_seen;
+
+  // An apply during a pass is held back until the pass ends, so that every slot of a pass
+  // uses one set of values. The packet unit holds writes to these registers meanwhile.
+  assign load = (apply_edge || load_pending) && !pass_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      load_pending <= 1'b0;
+    else if (apply_edge && pass_active)
+      load_pending <= 1'b1;
+    else if (load)
+      load_pending <= 1'b0;
+  end
 
   clock_gate shadow_gate (
     .clk         (clk),
@@ -55,56 +68,6 @@ module adapt_shadow #(
 
   always_ff @(posedge load_clk) begin
     if (!rst_n) begin
-      applied_mu_shift  <= 4'd4;
-      applied_loop_gain <= 32'h0000_4000;
-    end else begin
-      applied_mu_shift  <= cfg_mu_shift;
-      applied_loop_gain <= cfg_loop_gain;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (rst_n && load)
-      source_held: assert ({cfg_mu_shift, cfg_loop_gain} == $past({cfg_mu_shift, cfg_loop_gain}));
-  end
-
-  // engine copy
-  // A pass must see one set of values from its first slot to its last, so an apply is copied
-  // only while no pass runs, and only from eight clk_dpd edges after its apply edge, once the
-  // actuator's copies of the compander (A + 4) and the tap delays (A + 7) have switched. A new
-  // apply at the copy edge itself does not stop the copy, which still takes the old shadows.
-  logic       copy_pending;
-  logic [2:0] load_age;
-  logic       copy;
-  logic       copy_clk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      load_age <= '0;
-    else
-      load_age <= {load_age[1:0], load};
-  end
-
-  assign copy = copy_pending && load_age == '0 && !pass_active;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      copy_pending <= 1'b0;
-    else if (load)
-      copy_pending <= 1'b1;
-    else if (copy)
-      copy_pending <= 1'b0;
-  end
-
-  clock_gate copy_gate (
-    .clk         (clk),
-    .enable      (copy | !rst_n),
-    .test_enable (scan_enable),
-    .gated_clk   (copy_clk)
-  );
-
-  always_ff @(posedge copy_clk) begin
-    if (!rst_n) begin
       mu_shift   <= 4'd4;
       loop_gain  <= 32'h0000_4000;
       tap_delay  <= tap_delay_reset();
@@ -112,18 +75,24 @@ module adapt_shadow #(
       comp_slope <= {8{12'd90}};
       comp_base  <= '0;
     end else begin
-      mu_shift   <= applied_mu_shift;
-      loop_gain  <= applied_loop_gain;
-      tap_delay  <= applied_tap_delay;
-      comp_brk   <= applied_comp_brk;
-      comp_slope <= applied_comp_slope;
-      comp_base  <= applied_comp_base;
+      mu_shift   <= cfg_mu_shift;
+      loop_gain  <= cfg_loop_gain;
+      tap_delay  <= cfg_tap_delay;
+      comp_brk   <= cfg_comp_brk;
+      comp_slope <= cfg_comp_slope;
+      comp_base  <= cfg_comp_base;
     end
   end
 
-  always @(posedge clk) begin
-    if (rst_n && pass_active)
-      copy_held: assert (!copy);
+  // sources held for the four clk_obs cycles that the multicycle path allows
+  logic [4+32+3*TAPS+8*16+8*12+8*14-1:0] sources;
+
+  assign sources = {cfg_mu_shift, cfg_loop_gain, cfg_tap_delay, cfg_comp_brk, cfg_comp_slope, cfg_comp_base};
+
+  for (genvar depth = 1; depth < 4; depth++) begin : held_check
+    always @(posedge clk)
+      if (rst_n && load && $past(rst_n, depth))
+        source_held: assert (sources == $past(sources, depth));
   end
 
 endmodule

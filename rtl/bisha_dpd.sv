@@ -70,10 +70,7 @@ module bisha_dpd #(
   logic [8*12-1:0]     cfg_comp_slope;
   logic [8*14-1:0]     cfg_comp_base;
 
-  logic [3*TAPS-1:0]   applied_tap_delay;
-  logic [8*16-1:0]     applied_comp_brk;
-  logic [8*12-1:0]     applied_comp_slope;
-  logic [8*14-1:0]     applied_comp_base;
+  logic                shadow_load_pending;
 
   logic                adapt_reset;
   logic                act_reset;
@@ -167,10 +164,6 @@ module bisha_dpd #(
     .cfg_comp_brk    (cfg_comp_brk),
     .cfg_comp_slope  (cfg_comp_slope),
     .cfg_comp_base   (cfg_comp_base),
-    .applied_tap_delay  (applied_tap_delay),
-    .applied_comp_brk   (applied_comp_brk),
-    .applied_comp_slope (applied_comp_slope),
-    .applied_comp_base  (applied_comp_base),
     .bank_wclk       (clk_obs),
     .bank_wen_even   (bank_wen_even),
     .bank_wen_odd    (bank_wen_odd),
@@ -195,6 +188,7 @@ module bisha_dpd #(
     .pkt_out_ready      (pkt_out_ready),
     .capture_active     (capture_active),
     .pass_active        (pass_active),
+    .shadow_load_pending (shadow_load_pending),
     .capture_done       (capture_done),
     .pass_done          (pass_done),
     .abandon_reset      (capture_abandon_reset | pass_abandon),
@@ -225,23 +219,24 @@ module bisha_dpd #(
   );
 
   adapt_shadow #(.TAPS(TAPS)) shadows (
-    .clk                (clk_obs),
-    .scan_enable        (scan_en),
-    .rst_n              (obs_rst_n),
-    .apply              (cfg_apply),
-    .pass_active        (pass_active),
-    .cfg_mu_shift       (cfg_mu_shift),
-    .cfg_loop_gain      (cfg_loop_gain),
-    .applied_tap_delay  (applied_tap_delay),
-    .applied_comp_brk   (applied_comp_brk),
-    .applied_comp_slope (applied_comp_slope),
-    .applied_comp_base  (applied_comp_base),
-    .mu_shift           (mu_shift),
-    .loop_gain          (loop_gain),
-    .tap_delay          (tap_delay),
-    .comp_brk           (comp_brk),
-    .comp_slope         (comp_slope),
-    .comp_base          (comp_base)
+    .clk            (clk_obs),
+    .scan_enable    (scan_en),
+    .rst_n          (obs_rst_n),
+    .apply          (cfg_apply),
+    .pass_active    (pass_active),
+    .load_pending   (shadow_load_pending),
+    .cfg_mu_shift   (cfg_mu_shift),
+    .cfg_loop_gain  (cfg_loop_gain),
+    .cfg_tap_delay  (cfg_tap_delay),
+    .cfg_comp_brk   (cfg_comp_brk),
+    .cfg_comp_slope (cfg_comp_slope),
+    .cfg_comp_base  (cfg_comp_base),
+    .mu_shift       (mu_shift),
+    .loop_gain      (loop_gain),
+    .tap_delay      (tap_delay),
+    .comp_brk       (comp_brk),
+    .comp_slope     (comp_slope),
+    .comp_base      (comp_base)
   );
 
   port_arbiter ports (

@@ -15,6 +15,7 @@ module packet_unit #(
 
   input                     capture_active,
   input                     pass_active,
+  input                     shadow_load_pending,
   input                     capture_done,
   input                     pass_done,
   input                     abandon_reset,
@@ -103,6 +104,7 @@ module packet_unit #(
   logic        header_bad_argument;
   logic        header_needs_ports;
   logic [2:0]  header_status;
+  logic        header_lms_register;
   logic        header_waits;
 
   logic        register_write;
@@ -172,7 +174,13 @@ module packet_unit #(
       header_status = STATUS_OK;
   end
 
-  assign header_waits = header_needs_ports && header_status == STATUS_OK && pass_active;
+  // a write to a register that the LMS shadows take waits while an apply is held back for them
+  assign header_lms_register = word[7:0] == 8'h06 || word[7:0] == 8'h07 || word[7:0] == 8'h08
+                            || word[7:4] == 4'h1;
+
+  assign header_waits = header_status == STATUS_OK
+                     && (header_needs_ports && pass_active
+                         || header_opcode == OPCODE_REG_WRITE && header_lms_register && shadow_load_pending);
   assign request_ok   = request_status == STATUS_OK;
 
   // request sequencing
@@ -205,8 +213,8 @@ module packet_unit #(
         end
 
         STATE_PASS_WAIT: begin
-          if (!pass_active) begin
-            if (request_opcode == OPCODE_TABLE_WRITE) begin
+          if (request_opcode == OPCODE_REG_WRITE ? !shadow_load_pending : !pass_active) begin
+            if (request_opcode == OPCODE_TABLE_WRITE || request_opcode == OPCODE_REG_WRITE) begin
               state    <= STATE_PAYLOAD;
               in_ready <= 1'b1;
             end else

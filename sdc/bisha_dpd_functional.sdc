@@ -56,9 +56,11 @@ set_multicycle_path -setup 8 -end -from $configuration -to $actuator_held
 # its hold check stays at the launch edge
 set_multicycle_path -hold 7 -end -from $configuration -to $actuator_held
 
-# the adaptation shadows load at the same edge, four clk_obs cycles after the values last changed
+# the adaptation shadows load at the same edge, four clk_obs cycles after the values last changed,
+# or after the pass that held the apply back, with writes to those registers held meanwhile
 # (assertion source_held in adapt_shadow)
-set adapt_shadows [get_cells {shadows/applied_mu_shift* shadows/applied_loop_gain*}]
+set adapt_shadows [get_cells {shadows/mu_shift* shadows/loop_gain* shadows/tap_delay* shadows/comp_brk*
+  shadows/comp_slope* shadows/comp_base*}]
 set_multicycle_path -setup 4 -end -from $configuration -to $adapt_shadows
 # their hold check stays at the launch edge
 set_multicycle_path -hold 3 -end -from $configuration -to $adapt_shadows
