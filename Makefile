@@ -5,7 +5,7 @@ SHELL := /bin/bash
 FLOW_HOME    ?= /opt/orfs/flow
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_WORK    := $(PROJECT_ROOT)/build/flow
-# configuration: base (TAPS = 2, release 1.3) or taps3 (the derivative at TAPS = 3)
+# configuration: base (TAPS = 2, the release) or taps3 (the derivative at TAPS = 3)
 # the derivative's flow settings are flow/taps3.mk, read after the base's, and its stage scripts are
 # the base's with those of flow/taps3/ in their place, gathered in a folder of the build
 CONFIG ?= base

@@ -13,7 +13,7 @@ fourstate:
 	  tests/fourstate/run.sh
 
 # continuous integration
-# the base's clock and floorplan settings are held to release 1.3's, then the two configurations run
+# the base's clock and floorplan settings are held to the released base's, then the two configurations run
 # side by side, each with its output in build/ci/CONFIG.log, printed if a step fails; every step runs,
 # the summary lines count them, and any failure fails the target
 CI_CONFIGS := base taps3

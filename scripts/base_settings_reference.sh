@@ -3,7 +3,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-revision=${1:-v1.3}
+revision=${1:-v1.4}
 commit=$(git rev-parse --verify "$revision^{commit}")
 reference=scripts/base_settings.ref
 
