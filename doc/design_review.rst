@@ -238,10 +238,10 @@ the value at 3 where the review used it. The testbench runs are at ``TAPS`` = 2.
      - The outcome is specified (interface specification, section
        *Configuration and apply*). The actuator uses the new compander for
        samples accepted at *A* and later. Every slot of a pass that starts at edge
-       *P* uses the values of the last apply with *A* <= *P* - 8, so an apply
-       during a capture reaches the pass that follows it if *A* <= *P* - 8, and an
-       apply during a pass reaches a later pass.
-     - ``apply_pass`` (applies from *P* - 10 to late in a pass), ``apply_timing``
+       *P* uses the values of the last apply with *A* <= *P*, so an apply during a
+       capture reaches the pass that follows it, and an apply during a pass is
+       held back from the LMS until the pass ends.
+     - ``apply_pass`` (applies before, at and during passes), ``apply_timing``
        (switch sample of the actuator)
    * - 24
      - A host sends a whole ``TABLE_WRITE`` before it reads responses. If the
@@ -757,14 +757,14 @@ now in the specification, the flow or the locked limits.
      - the floorplan check on d02 (54.01%, 4.014 : 1)
 
 
-LMS configuration copy and status at an ending
-----------------------------------------------
+LMS shadows and status at an ending
+-----------------------------------
 
-Two faults of the RTL at both tap counts led to a change in ``adapt_shadow`` and
-``register_file`` (specification, *Configuration shadows*, and interface
-specification, *Configuration and apply* and *Registers*). The change was read
-against the requirements by working the cases below through it. Rows 52 to 57
-give them.
+Two faults of the RTL at both tap counts led to a change in ``adapt_shadow``,
+``packet_unit`` and ``register_file`` (specification, *Configuration shadows*, and
+interface specification, *Configuration and apply*, *Packet port* and *Registers*).
+The change was read against the requirements by working the cases below through
+it, the first attempt's layout included. Rows 52 to 58 give them.
 
 .. list-table::
    :header-rows: 1
@@ -782,10 +782,9 @@ give them.
        values old and some new, ``MU_SHIFT`` switching 7 to 11 slots before
        ``LOOP_GAIN``.
      - high
-     - The engine reads a copy of all four values that is loaded only while no
-       pass is active, so every slot of a pass that starts at edge *P* uses the
-       last apply with *A* <= *P* - 8. An apply during a pass reaches a later
-       pass.
+     - An apply inside a pass is held back from the LMS shadows until the pass
+       ends, so every slot of a pass that starts at edge *P* uses the last apply
+       with *A* <= *P*. The actuator still switches at *A*.
      - ``apply_pass`` at ``TAPS`` = 2 and 3
    * - 53
      - With the compander changed between the two slots of a pair, the pair
@@ -796,35 +795,34 @@ give them.
      - As row 52: a pair never sees two companders.
      - ``apply_pass`` (the actuator's check of every output against the banks)
    * - 54
-     - An apply just before a pass starts: the actuator's tap delays switch at
-       *A* + 7 and its compander at *A* + 4, so a copy taken at the pass start
-       edge *P* = *A* + 4 would join the new ``MU_SHIFT`` and ``LOOP_GAIN``
-       with the old tap delays.
-     - high
-     - The copy waits until eight ``clk_dpd`` edges have passed since the last
-       apply edge, so both actuator copies have switched.
-     - ``apply_pass`` (applies at *P* - 10, *P* - 8, *P* - 6, *P* - 4,
-       *P* - 2 and *P*)
-   * - 55
-     - Two applies eight edges apart, the second at the first one's copy edge:
-       if the second apply blocked the copy, a pass starting at that edge would
-       run on the apply before the first.
+     - An apply at the pass start edge *P* itself: the shadows load at *P*, and
+       the engine must not have read any value before that edge.
      - medium
-     - A copy edge that is also an apply edge still copies, and takes the old
-       shadows, so a pass at *P* uses the apply at *P* - 8.
-     - none, worked through from ``adapt_shadow``
-   * - 56
-     - The register file's outputs are held for two ``clk_cfg`` cycles before an
-       apply only, so a copy of the compander taken later from the register file
-       could pick up a write that was never applied.
+     - The engine reads its first value, the tap delay of the first fetch, after
+       *P*, so the pass uses the apply at *P*. An apply at *P* + 2 is held back.
+     - ``apply_pass`` (applies at and just before *P*)
+   * - 55
+     - The late load takes the register file's values at *Q* + 2. A register
+       write between *A* and *Q* + 2 would load values that were never applied,
+       and a second apply in the pass could load a mix.
      - high
-     - The copy takes the compander and the tap delays from the actuator's active
-       copies and ``MU_SHIFT`` and ``LOOP_GAIN`` from the apply-edge shadows,
-       never from the register file. The multicycle path into the adaptation
-       shadows covers only those two shadows.
-     - ``apply_pass`` (``MU_SHIFT``, ``LOOP_GAIN``, compander and tap delays
-       written without an apply behind an apply at *P* - 4 and behind one
-       during a pass)
+     - While an apply is held back, a ``REG_WRITE`` to ``TAP_DELAY``,
+       ``CONFIG``, ``LOOP_GAIN`` or a compander register waits after its header
+       until the pass ends, as a table request does. A second apply in the pass
+       therefore carries the same values. ``CONFIG`` also holds ``BYPASS``, so a
+       bypass change waits too.
+     - ``apply_pass`` (writes behind an apply during a pass)
+   * - 56
+     - A copy of the LMS values that the engine loads between passes needs a
+       second copy of the compander. In the LMS zone that is 336 flops, 0.8 points
+       of starting utilization at the locked die area. Loaded from the actuator's
+       copy at the west end, it drew the LMS index unit 150 um west, and
+       ``clk_obs`` skew reached 98.3 ps at the tree stage (run f13). Held in the
+       LMS zone by a region, it failed detailed placement (run f14).
+     - high
+     - No second copy: the held-back load with the write hold of row 55 keeps
+       release 1.3's registers and placement.
+     - runs f13, f14 and f15
    * - 57
      - ``STATUS`` took the ACTIVE bits live from ``clk_obs`` and the outcome bits
        from the sticky register, which samples the two-cycle outcome pulse at a
@@ -835,3 +833,13 @@ give them.
        them, at capture end, gap and reset abandonment, the handover, pass end
        and pass abandonment.
      - ``status_edges`` at ``TAPS`` = 2 and 3
+   * - 58
+     - A write held during a pass keeps the packet port waiting, so every later
+       packet, a ``STATUS`` read included, waits until the pass ends.
+     - low
+     - None. The wait lasts at most the rest of one pass (768 ``clk_obs``
+       cycles of slots at three taps), and table requests during a pass wait the
+       same way.
+       Software that polls ``STATUS`` during a pass sends the write after
+       ``PASS_DONE``.
+     - none

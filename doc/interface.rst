@@ -276,7 +276,8 @@ Configuration registers are written through the packet port and take effect only
 at an apply. An apply loads every shadow register, those of the actuator on
 ``clk_dpd`` and those of the capture unit and LMS engine on ``clk_obs``, on one
 ``clk_cfg`` edge: the second ``clk_cfg`` edge after the edge at which the data word
-of the ``APPLY`` write is accepted. Call it *A*. Register contents are held for at
+of the ``APPLY`` write is accepted. Call it *A*. Only a running pass holds the LMS
+shadows back, as below. Register contents are held for at
 least two ``clk_cfg`` cycles before *A*, because an apply always follows the last
 register write by at least the two words of its own packet.
 
@@ -284,11 +285,15 @@ register write by at least the two words of its own packet.
   entry and fraction computed when it was accepted.
 - Tap delays and ``BYPASS`` apply to output samples whose own input sample was
   accepted at edge *A* or later.
-- ``MU_SHIFT``, ``LOOP_GAIN``, the compander and the tap delays reach the LMS
-  engine as one set, which it copies from the shadows only while no pass runs.
-  Every slot of a pass that starts at edge *P* (see *LMS pass*) uses the values of
-  the last apply with *A* <= *P* - 8, or the reset values if there is none. An
-  apply during a pass therefore takes effect from a later pass.
+- ``MU_SHIFT``, ``LOOP_GAIN``, the LMS copy of the compander and the tap delays
+  used by the LMS are loaded at *A* unless a pass is running. For a pass that
+  starts at edge *P* (see *LMS pass*) and ends at the edge *Q* at which
+  ``PASS_ACTIVE`` falls, an apply with *P* < *A* <= *Q* is held back from these
+  shadows until edge *Q* + 2, no later than the first read that can show
+  ``PASS_DONE``. Every slot of a pass therefore uses the values of the last apply
+  with *A* <= *P*. While an apply is held back, a ``REG_WRITE`` to ``TAP_DELAY``,
+  ``CONFIG``, ``LOOP_GAIN``, ``COMP_SEG`` or ``COMP_BASE`` waits after its header
+  (see *Packet port*).
 - ``LOOP_DELAY`` is taken by the capture unit when a capture is armed.
 
 Registers read back the programmed values, not the shadows. Register writes
@@ -460,7 +465,10 @@ progress can be cut to a prefix of its entries. Table and capture requests need 
 ``clk_obs`` memory ports. While an LMS pass owns them, a table or capture request
 waits with ``pkt_in_ready`` low after its header until the pass ends; table and
 capture requests never wait on an armed or filling capture (they get BUSY), so
-the packet port cannot lock. A capture start waits for a table or capture request
+the packet port cannot lock. A ``REG_WRITE`` to ``TAP_DELAY``, ``CONFIG``,
+``LOOP_GAIN``, ``COMP_SEG`` or ``COMP_BASE`` waits in the same way while an apply is
+held back from the LMS shadows (section *Configuration and apply*), that is until
+the pass ends. A capture start waits for a table or capture request
 in progress to finish. The response is sent after the last payload word of its request has been
 accepted. ``pkt_in_ready`` is low while a response is being sent, so
 a new header is taken only after the previous response has left. The port
@@ -577,7 +585,8 @@ Outcome where requests meet
    * - register write and a running pass
      - the pass is unchanged; the write reaches a later pass only through an apply
    * - apply and a running pass
-     - the pass is unchanged; the apply reaches a later pass, as above
+     - the pass is unchanged; the LMS shadows load when the pass ends, and
+       writes to their registers wait until then
    * - apply and traffic
      - the switch sample is the first accepted at edge *A*, as above
    * - ``ACT_SRST`` and a capture

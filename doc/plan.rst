@@ -246,17 +246,15 @@ refresh path*) works the cases through.
 The LMS engine reads its values at several stages of a slot: the tap delays when
 it fetches the regressor, the compander in its index unit, ``LOOP_GAIN`` at the
 feedback multipliers and ``MU_SHIFT`` at the delta stage. So that every slot of a
-pass uses one set, ``adapt_shadow`` keeps only the apply-edge shadows of
-``MU_SHIFT`` and ``LOOP_GAIN``, and gives the engine a copy of all four values
-that it loads while no pass is active, once eight ``clk_dpd`` edges have passed
-since the last apply. The compander and the tap delays of that copy come from the
-actuator's active copies, which have switched by edges *A* + 4 and *A* + 7, so
-the LMS keeps no second copy of the compander. A copy edge that is also the next
-apply edge still takes the old shadows. A pass that starts at edge *P* therefore
-uses the last apply with *A* <= *P* - 8, as the interface specification states.
-The copy's 342 bits (345 at three taps) from the actuator are single-cycle
-``clk_dpd`` to ``clk_obs`` paths with no exception, and the assertion
-``copy_held`` checks in every bench run that no copy is taken during a pass.
+pass uses one set, ``adapt_shadow`` does not load at an apply edge inside a pass.
+It keeps a pending flag and loads at the first ``clk_obs`` edge after the pass
+ends, and meanwhile the packet unit holds any ``REG_WRITE`` to those registers
+after its header, so the register file still holds the applied values. The
+multicycle path from the register file to the LMS shadows therefore holds at the
+late load too, and the assertion ``source_held`` checks the four ``clk_obs``
+cycles at every load. The LMS keeps one copy of the compander, fed from the
+register file beside it. A second copy would cost 336 flops, and one fed from the
+actuator's copy at the west end drew the LMS index unit there (run f13).
 
 
 Clocking
@@ -1889,3 +1887,11 @@ Commit ``8c74d5e`` changed ``actuator_shadow`` only, for the compander refresh p
 *Configuration shadows*). The reason is the placement report of runs r04 and r05 and the routed
 slack of run f05. The change was reviewed before it was written (design review, section
 *Compander configuration refresh path*).
+
+Commits ``55819d1`` and ``0a135fe`` changed ``adapt_shadow``, ``register_file``,
+``packet_unit`` and the top for two faults that the bench tests ``apply_pass`` and
+``status_edges`` show on the RTL before them: an apply during a pass switched the LMS values at
+different slots, and a ``STATUS`` read at the end of a capture or pass could show neither the
+ACTIVE bit nor the outcome (design review, section *LMS shadows and status at an ending*). The
+first commit's LMS copy failed in layout (runs f13 and f14), and the second holds an apply back
+from the LMS shadows during a pass instead. Run f15 is the release run of the result.
