@@ -67,6 +67,15 @@ package dpd_bench_pkg;
   localparam int CAP_FILLING = 2;
   localparam int CAP_PASS = 3;
 
+  localparam int HOLD_NONE = 0;
+  localparam int HOLD_MAYBE = 1;
+  localparam int HOLD_MUST = 2;
+
+  // packet timing around a pass
+  localparam int PASS_DRAIN = 48;
+  localparam int HOLD_RELEASE = 12;
+  localparam int PROMPT = 12;
+
   class packet_request;
     int words[$];
     int expect_status;
@@ -82,6 +91,9 @@ package dpd_bench_pkg;
     bit done;
     bit aborted;
     int probe = -1;
+    int hold = HOLD_NONE;
+    longint deadline = NEVER;
+    bit late_reported = 0;
 
     function new();
       expect_status = ST_MODEL;
@@ -924,6 +936,10 @@ package dpd_bench_pkg;
       note($sformatf("capture abandoned: %s", reason));
       if (capture_state == CAP_PASS) begin
         pass_abandoned = 1;
+        if (hold_end_low > now_edge)
+          hold_end_low = now_edge;
+        if (hold_end_high > now_edge + ZONE)
+          hold_end_high = now_edge + ZONE;
       end else begin
         for (int w = 0; w < WINDOW; w++)
           if (input_end < 0 || w >= WINDOW / 2 || (capture_state == CAP_FILLING && capture_t0 + 2 * w + 1 < input_end))
@@ -949,10 +965,10 @@ package dpd_bench_pkg;
       kept_end = -1;
     endfunction
 
-    // The engine copies an apply only while no pass runs and not before A + 8, so a pass that starts at P
-    // runs wholly on the last apply at or before P - 8. The actuator still switches at A itself.
+    // an apply made while a pass runs reaches the engine only when the pass ends, so a pass that starts at P
+    // runs wholly on the last apply at or before P; the actuator still switches at A itself
     function dpd_config_t lms_config_at(longint p);
-      return config_at(p - 8);
+      return config_at(p);
     endfunction
 
     function void complete_capture(longint t);
@@ -978,6 +994,9 @@ package dpd_bench_pkg;
       end
 
       pass_start = capture_last_word + 4;
+      hold_pass_start = pass_start;
+      hold_end_low = pass_start + 4 * WINDOW * taps - 2;
+      hold_end_high = pass_start + 4 * WINDOW * taps + PASS_DRAIN;
       pass = new();
       pass.taps = taps;
       pass.settings = lms_config_at(pass_start);
@@ -1032,6 +1051,87 @@ package dpd_bench_pkg;
         end
         default: ;
       endcase
+    endfunction
+
+    // lms shadow hold
+
+    // the ports show P but not the edge at which PASS_ACTIVE falls, so the hold of an apply made during a
+    // pass is taken to end between the last possible slot and PASS_DRAIN edges after it
+    longint hold_pass_start = -1;
+    longint hold_end_low = 0;
+    longint hold_end_high = 0;
+    longint apply_edges[$];
+    longint held_release = -1;
+
+    function bit lms_register(int address);
+      return address == REG_TAP_DELAY || address == REG_CONFIG || address == REG_LOOP_GAIN
+          || (address >= REG_COMP_SEG && address < REG_COMP_BASE + 8);
+    endfunction
+
+    // whether an apply of the latest pass is held back over a header taken at edge h
+    function int hold_over(longint h);
+      int found;
+      found = HOLD_NONE;
+      if (hold_pass_start < 0)
+        return HOLD_NONE;
+      foreach (apply_edges[n]) begin
+        longint a;
+        a = apply_edges[n];
+        if (a <= hold_pass_start || a >= h || a > hold_end_high)
+          continue;
+        if (a <= hold_end_low && h + 8 <= hold_end_low)
+          return HOLD_MUST;
+        if (h <= hold_end_high + 2)
+          found = HOLD_MAYBE;
+      end
+      return found;
+    endfunction
+
+    function bit pass_running(longint h);
+      return hold_pass_start >= 0 && h > hold_pass_start && h + 8 <= hold_end_low;
+    endfunction
+
+    // latest edges for the words behind a header taken at edge t
+    function void time_request(packet_request r, longint t);
+      if (r.model_status != ST_OK)
+        return;
+      if (r.opcode() == OP_REG_WRITE && lms_register(r.words[0][7:0]))
+        r.hold = hold_over(t);
+      if (pkt_gap_percent > 0 || pkt_backpressure_percent > 0)
+        return;
+      if (r.hold != HOLD_NONE)
+        r.deadline = hold_end_high + HOLD_RELEASE;
+      else if ((r.opcode() == OP_REG_WRITE || r.opcode() == OP_REG_READ) && pass_running(t))
+        r.deadline = t + PROMPT;
+    endfunction
+
+    function void check_data_word(packet_request r, longint t);
+      if (r.opcode() != OP_REG_WRITE || r.model_status != ST_OK)
+        return;
+      if (r.hold == HOLD_MUST) begin
+        if (t <= hold_end_low)
+          fail($sformatf("write of %08h to register %02h with the header at edge %0d: data word taken at edge %0d, inside the pass from edge %0d, which holds the apply back",
+                         r.words[1], r.words[0] & 255, r.word_edge[0], t, hold_pass_start));
+        else
+          note($sformatf("write to register %02h with the header at edge %0d held back, data word taken at P+%0d of the pass from edge %0d",
+                         r.words[0] & 255, r.word_edge[0], t - hold_pass_start, hold_pass_start));
+        held_release = t;
+      end
+      if (t > r.deadline && !r.late_reported)
+        late_request(r, t);
+    endfunction
+
+    function void late_request(packet_request r, longint t);
+      r.late_reported = 1;
+      if (r.hold != HOLD_NONE)
+        fail($sformatf("write of %08h to register %02h with the header at edge %0d still waits at edge %0d, past the end of the pass from edge %0d",
+                       r.words[1], r.words[0] & 255, r.word_edge[0], t, hold_pass_start));
+      else if (r.opcode() == OP_REG_WRITE)
+        fail($sformatf("write of %08h to register %02h with the header at edge %0d waits past edge %0d in the pass from edge %0d, with no apply held back for it",
+                       r.words[1], r.words[0] & 255, r.word_edge[0], r.deadline, hold_pass_start));
+      else
+        fail($sformatf("read of register %02h with the header at edge %0d not answered by edge %0d in the pass from edge %0d",
+                       r.words[0] & 255, r.word_edge[0], r.deadline, hold_pass_start));
     endfunction
 
     // packet side effects
@@ -1132,6 +1232,9 @@ package dpd_bench_pkg;
             REG_APPLY: begin
               if (value[0]) begin
                 dpd_config_t previous;
+                apply_edges.push_back(t + 8);
+                while (apply_edges[0] < t - 4096)
+                  void'(apply_edges.pop_front());
                 previous = config_at(t + 7);
                 schedule_config(t + 8, config_from_registers());
                 if (probe_next_apply != 0)
@@ -1145,6 +1248,7 @@ package dpd_bench_pkg;
                   note("capture start while active, expected to be ignored");
                 end else begin
                   capture_state = CAP_ARMED;
+                  held_release = -1;
                   capture_command_edge = t;
                   capture_delay = registers[REG_LOOP_DELAY] & 32'h3FF;
                   capture_update = value[1];
@@ -1237,6 +1341,15 @@ package dpd_bench_pkg;
       foreach (r.event_index[n])
         if (r.event_index[n] >= event_first && r.event_index[n] < event_end)
           event_hi[r.event_index[n] % EVENTS] = t + 64;
+
+      // a write held back for a pass goes only once the pass has ended
+      if (held_release >= 0 && r.opcode() == OP_REG_READ && r.words[0][7:0] == REG_STATUS && r.status == ST_OK
+          && r.word_edge[0] > held_release) begin
+        if (r.response.size() > 1 && (r.response[1] & STATUS_PASS_ACTIVE) != 0)
+          fail($sformatf("STATUS %02h with the header at edge %0d, after the data word of a write held back for the pass went at edge %0d",
+                         r.response[1], r.word_edge[0], held_release));
+        held_release = -1;
+      end
     endfunction
 
     function void abort_requests();
@@ -1262,8 +1375,11 @@ package dpd_bench_pkg;
           if (rx_queue.size() != 0)
             fail($sformatf("header %08h accepted while the response to %08h is still outstanding", tx_current.words[0], rx_queue[0].words[0]));
           prepare_expectation(tx_current, t);
+          time_request(tx_current, t);
           rx_queue.push_back(tx_current);
         end
+        if (tx_index == 1)
+          check_data_word(tx_current, t);
         word_accepted(tx_current, tx_index, t);
         tx_index++;
         if (tx_index == tx_current.words.size()) begin
@@ -1299,6 +1415,12 @@ package dpd_bench_pkg;
           end
         end
       end
+
+      if (tx_current != null && tx_index == 1 && t > tx_current.deadline && !tx_current.late_reported)
+        late_request(tx_current, t);
+      if (rx_queue.size() > 0 && rx_queue[0].opcode() == OP_REG_READ && rx_queue[0].response.size() == 0
+          && t > rx_queue[0].deadline && !rx_queue[0].late_reported)
+        late_request(rx_queue[0], t);
     endfunction
 
     function void packet_drive();
@@ -1365,6 +1487,9 @@ package dpd_bench_pkg;
           act_dropping = 0;
         end
         release_edge = NEVER;
+        hold_pass_start = -1;
+        held_release = -1;
+        apply_edges.delete();
         abort_requests();
         if (capture_state != CAP_IDLE)
           abandon_capture("rst_n");
@@ -3315,6 +3440,41 @@ package dpd_bench_pkg;
       reload_from_model();
     endtask
 
+    // lms registers in turn for the write behind a held apply
+    int held_turn = 0;
+
+    function int held_address(int turn);
+      case (turn % 5)
+        0: return REG_TAP_DELAY;
+        1: return REG_COMP_SEG + 3;
+        2: return REG_LOOP_GAIN;
+        3: return REG_COMP_BASE + 5;
+        default: return REG_CONFIG;
+      endcase
+    endfunction
+
+    // register traffic behind an apply that the pass holds back
+    task traffic_behind_apply(longint p, string what);
+      packet_request r;
+      int value;
+      int address;
+
+      // served at once
+      if (now_edge + 120 < p + 4 * WINDOW * taps) begin
+        write_control(registers[REG_CTRL]);
+        reg_write(REG_LOOP_DELAY, registers[REG_LOOP_DELAY]);
+        reg_read(REG_CONFIG, value);
+        expect_status_bits(STATUS_PASS_ACTIVE, STATUS_PASS_DONE, $sformatf("%s, apply held back", what));
+      end
+
+      // waits for the end of the pass; it writes back the value already there, so the next pass keeps its staged settings
+      address = held_address(held_turn++);
+      r = write_request(address, registers[address]);
+      send(r);
+      if (r.hold != HOLD_MUST)
+        fail($sformatf("bench: %s, the write to register %02h was not placed inside the hold", what, address));
+    endtask
+
     task pass_with_apply(int kind, int offset, bit near_start, inout dpd_config_t previous);
       string names[5] = '{"MU_SHIFT", "LOOP_GAIN", "compander", "tap delays", "all four"};
       string what;
@@ -3345,7 +3505,7 @@ package dpd_bench_pkg;
       a = cfg_edge_from(p + offset);
       what = $sformatf("pass at edge %0d, %s applied at %s", p, names[kind], (a < p) ? $sformatf("P-%0d", p - a) : $sformatf("P+%0d", a - p));
       if (near_start && a != p + offset)
-        fail($sformatf("bench: %s, wanted an apply at P%0d", what, offset));
+        fail($sformatf("bench: %s, wanted an apply at P%s%0d", what, (offset < 0) ? "" : "+", offset));
       if (in_pass) begin
         while (now_edge < p + 8)
           @(posedge port.clk_dpd);
@@ -3354,12 +3514,14 @@ package dpd_bench_pkg;
       end
       old_settings = config_at(now_edge);
       new_settings = config_from_registers();
-      in_effect = a <= p - 8;
+      in_effect = a <= p;
       if (in_effect)
         note($sformatf("%s, to run on that apply", what));
       else
         note($sformatf("%s, to run on the apply before it", what));
       apply_at(a, what);
+      if (!in_effect)
+        traffic_behind_apply(p, what);
       wait_capture_end();
       wait_pass_done();
       if (capture_last_word + 4 != p)
@@ -3389,15 +3551,6 @@ package dpd_bench_pkg;
         send(staged[n]);
     endtask
 
-    function dpd_config_t with_register_gain(dpd_config_t c);
-      dpd_config_t programmed;
-      programmed = config_from_registers();
-      c.mu_shift = programmed.mu_shift;
-      c.loop_gain_i = programmed.loop_gain_i;
-      c.loop_gain_q = programmed.loop_gain_q;
-      return c;
-    endfunction
-
     // the pass just run must be on 'expected', and 'other' must give it different masters
     function void check_pass_settings(string what, dpd_config_t expected, dpd_config_t other);
       lms_pass_model m;
@@ -3409,48 +3562,20 @@ package dpd_bench_pkg;
     endfunction
 
     task writes_behind_apply();
-      dpd_config_t current;
       dpd_config_t first;
-      dpd_config_t rewritten;
       dpd_config_t second;
+      dpd_config_t written;
       longint p;
       longint a;
       int value;
       string what;
 
-      // apply at P - 4, then all four rewritten while the engine holds the apply back for the pass; away from
-      // a pass no write reaches the registers before A + 8, as the next header is taken at A + 8 at the soonest
-      if (registers[REG_LOOP_DELAY] != 11)
-        reg_write(REG_LOOP_DELAY, 11);
-      send_change(0);
-      send_change(1);
-      send_change(3);
-      current = config_at(now_edge);
-      first = config_from_registers();
-      start_capture(1);
-      wait_filling();
-
-      // P on a clk_cfg edge at loop delay 11
-      p = capture_t0 + 11 + 129 + 4;
-      a = cfg_edge_from(p - 4);
-      if (a != p - 4)
-        fail($sformatf("bench: pass at edge %0d, no clk_cfg edge at P-4", p));
-      apply_at(a, $sformatf("apply at P-%0d", p - a));
-      send_change(0);
-      send_change(1);
-      rewritten = with_register_gain(first);
-      if (now_edge >= p + 4 * WINDOW * taps)
-        fail($sformatf("bench: MU_SHIFT and LOOP_GAIN rewritten by edge %0d, after the pass at %0d ends", now_edge, p));
-      send_change(2);
-      send_change(3);
-      wait_capture_end();
-      wait_pass_done();
-      if (capture_last_word + 4 != p)
-        fail($sformatf("bench: the pass starts at edge %0d, not %0d", capture_last_word + 4, p));
-
-      // masters read only after the next pass
-      if (pass.settings != current)
-        fail($sformatf("bench: pass at edge %0d, apply at P-4, the model runs the wrong settings", p));
+      // the set in effect, and the next only written
+      first = config_at(now_edge);
+      if (first != config_from_registers())
+        fail("bench: the registers differ from the applied settings");
+      send_change(4);
+      second = config_from_registers();
 
       // from here the input is off from the end of each window to its check, so a pass on the wrong values
       // shows in the masters rather than first in the outputs
@@ -3459,24 +3584,28 @@ package dpd_bench_pkg;
       in_on = 0;
       p = capture_last_word + 4;
 
-      // apply early in the pass, then rewrite all four without an apply
-      send_change(0);
-      send_change(1);
-      second = config_from_registers();
+      // apply early in the pass, then all four rewritten without an apply
       a = cfg_edge_from(now_edge + 24);
       apply_at(a, $sformatf("apply at P+%0d", a - p));
-      send_change(0);
-      send_change(1);
+      if (a <= p)
+        fail($sformatf("bench: the apply at edge %0d is not inside the pass from %0d", a, p));
+      stage_change(4);
+      foreach (staged[n])
+        send(staged[n]);
+      if (staged[0].hold != HOLD_MUST)
+        fail($sformatf("bench: the write of %08h to register %02h was not placed inside the hold", staged[0].words[1], staged[0].words[0] & 255));
+      written = config_from_registers();
+      wait_pass_done();
+      what = $sformatf("pass at edge %0d, with an apply at P+%0d and all four written behind it", p, a - p);
+      check_pass_settings(what, first, second);
+      check_pass_masters(what, second);
+
+      // the writes reach the registers once the pass ends
       reg_read(REG_CONFIG, value);
       reg_read(REG_LOOP_GAIN, value);
-      if (now_edge >= p + 4 * WINDOW * taps)
-        fail($sformatf("bench: MU_SHIFT and LOOP_GAIN rewritten by edge %0d, after the pass at %0d ends", now_edge, p));
-      send_change(2);
-      send_change(3);
-      wait_pass_done();
-      what = $sformatf("pass at edge %0d, after an apply at P-4 of the pass before with all four written behind it", p);
-      check_pass_settings(what, first, rewritten);
-      check_pass_masters(what, rewritten);
+      reg_read(REG_TAP_DELAY, value);
+      reg_read(REG_COMP_SEG + 7, value);
+      reg_read(REG_COMP_BASE + 7, value);
       in_on = 1;
 
       // the next pass runs on the apply, not on the writes behind it
@@ -3485,8 +3614,8 @@ package dpd_bench_pkg;
       in_on = 0;
       wait_pass_done();
       what = $sformatf("pass at edge %0d, after an apply at P+%0d of the pass at %0d with all four written behind it", capture_last_word + 4, a - p, p);
-      check_pass_settings(what, second, with_register_gain(second));
-      check_pass_masters(what, with_register_gain(second));
+      check_pass_settings(what, second, written);
+      check_pass_masters(what, written);
       in_on = 1;
     endtask
 
@@ -3505,11 +3634,11 @@ package dpd_bench_pkg;
       in_on = 1;
       wait_edges(100);
 
-      // early, middle and late in the pass, then either side of P - 8
+      // early, middle and late in the pass, then either side of P; each kind once on each side
       span = 4 * WINDOW * taps;
-      offsets = '{40, span / 2, span - 24, -10, -6, -2, -8, -4, 0, span / 2 + 100};
+      offsets = '{40, span / 2, span - 24, -8, -4, 0, -2, -6, 4, 2};
       foreach (offsets[n])
-        pass_with_apply(n % 5, offsets[n], offsets[n] <= 0, previous);
+        pass_with_apply(n % 5, offsets[n], offsets[n] <= 4, previous);
 
       // the last apply reaches the next pass
       start_capture(1);
