@@ -348,8 +348,9 @@ tap sample by sample, *n* = 0 to 127, in two update slots per sample, one
 ``clk_obs`` cycles. The updates behave exactly as if done one after another in
 that order, each reading the master value left by the one before. The pass
 starts at edge *P* = *E* + 4, where *E* is the ``clk_obs`` edge at which the
-feedback word holding *y*\[127\] is accepted, and ``PASS_ACTIVE`` is high from
-*P* until the pass ends.
+feedback word holding *y*\[127\] is accepted. ``PASS_ACTIVE`` is high from *P*
+until the pass ends at edge *Q* = *P* + 4 x 128 x TAPS + 38, after its last bank
+write.
 
 For slot pair (*k*, *n*) with *n* >= *d_k* (slots with *n* < *d_k* write nothing):
 

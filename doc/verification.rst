@@ -14,7 +14,7 @@ is how same-edge collisions and whole update pairs are judged.
 Each run has a watchdog. The sign-off bench allows twelve runs, so a run can list
 several tests (``+test=capture,capture_reset``). Each test after the first starts
 with its own ``rst_n`` and its own random state, drawn from the seed and its place in
-the list. All twelve runs together take about 3 s of simulation after a build
+the list. All twelve runs together take about 4 s of simulation after a build
 of about 30 s on Verilator.
 
 
@@ -45,6 +45,13 @@ Runs
    * - ``reset_adapt``
      - ``ADAPT_SRST`` alone; RESET status for table and capture packets, register
        packets served, an apply during it, the first packet after the clear
+   * - ``status_edges`` (after ``reset_adapt``)
+     - one ``STATUS`` read with its header on each ``clk_cfg`` edge from *E* - 12
+       to *E* + 52, a new capture for each, around a capture end, the handover to
+       a pass, a pass end, a gap abandonment and ``ADAPT_SRST`` in a capture and
+       in a pass; every read shows the ACTIVE bit or the outcome, exactly where
+       the specification fixes it, and never the ACTIVE bit again after the
+       outcome
    * - ``full_scale``
      - input above the top breakpoint (entry 62, fraction 255), masters loaded at
        the rails, passes at ``MU_SHIFT`` 0 driving entries into both rails
@@ -79,6 +86,17 @@ Runs
    * - ``parity``
      - ``PARITY_INJECT`` on table loads and on a pass, gain 0 on a bad word,
        ``PARITY_ERR`` per tap and its clear
+   * - ``apply_pass`` (after ``parity``)
+     - random masters; applies of ``MU_SHIFT``, ``LOOP_GAIN``, the compander, the
+       tap delays and all four once at *P* - 8 to *P* (in effect) and once from
+       *P* + 2 to late in a pass (held back), every master checked against the
+       model after each pass and the next pass checked to take a held apply;
+       behind each held apply, ``CTRL`` and ``LOOP_DELAY`` writes and reads served
+       at once and an LMS register write held until the pass ends; all four
+       rewritten without an apply during a pass, which the following passes must
+       not use; the stimulus is checked to tell each pair of sets apart. Every
+       read and unheld write during any pass of the bench is checked to be served
+       within 12 edges
    * - ``packets``
      - every bad opcode, every BAD_ARG case, register masks and reset values,
        back-pressure on ``pkt_out_ready`` and gaps on ``pkt_in_valid``
@@ -132,6 +150,25 @@ mutants check with ``+signoff_mutant``) and scratch copies of the files named.
    * - ``loop_round``
      - mutant 16
      - FAIL, masters after the first pass (seeds 1, 2, 3 and 13)
+   * - ``status_edges``
+     - the RTL before commit ``55819d1`` (``STATUS`` bits 6:2 from the sticky
+       register alone), ``TAPS`` = 2 and 3
+     - FAIL, 0x00 at *E* + 4 after a capture, 0x02 at the handover, 0x04 at the
+       pass end and 0x00 after the gap; the ``ADAPT_SRST`` cases pass on it too,
+       since no header is taken until 16 edges after the ``CTRL`` data word
+   * - ``apply_pass``
+     - the RTL before commit ``55819d1`` (every LMS shadow loaded at *A*),
+       ``TAPS`` = 2 and 3
+     - FAIL in the first held-back pass, the actuator check rejecting the bank
+       words (sample accepted at edge 15541 at ``TAPS`` = 2)
+   * - ``apply_pass``
+     - ``adapt_shadow`` loading at every apply edge (``load = apply_edge``),
+       ``TAPS`` = 2 and 3
+     - FAIL at the same output
+   * - ``apply_pass``
+     - ``packet_unit`` without the write hold, ``TAPS`` = 2 and 3
+     - FAIL, the data word of a ``TAP_DELAY`` write taken inside the pass that
+       holds the apply back (edge 15643 at ``TAPS`` = 2)
 
 The new tests pass on the RTL before and after the change that brought the
 compander settings to the actuator over the refresh path (``rtl/actuator_shadow.sv``
@@ -155,14 +192,18 @@ checked by the Verilator bench.
 Coverage and mutants
 --------------------
 
-``signoff run signoff/bisha_dpd.toml --only lock,design,bench,coverage,mutants -j 3
---out build/signoff/verif`` passes at TAPS = 2 on commit ``8c74d5e`` with the bench
-of this section (run of 2026-12-20). Lines are 99.8% covered (1,026 of 1,028) and
-branches 98.8% (424 of 429). The mutant check caught 28 of 30 mutants over all
-modules and 16 of 20 in control logic (2 more proved equivalent). The eight mutants
-that survived the bench before ``capture_reset`` and ``loop_round`` are answered
-below, by a test where the ports can show them, by a rule added to the interface
-specification, or by the reasoning that shows them equivalent at the ports.
+``make bench`` (``signoff run signoff/bisha_dpd.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench``) passes at TAPS = 2
+on commit ``193b75c`` with the bench of this section (run of 2026-12-22). Lines are
+99.8% covered (1,032 of 1,034) and branches 98.8% (428 of 433). The mutant check
+caught 29 of 30 mutants over all modules and 16 of 20 in control logic (2 more
+proved equivalent). The mutant draw follows the RTL, so the numbers below are
+those of the draw on commit ``8c74d5e``, where the bench before ``capture_reset``
+and ``loop_round`` left eight survivors. In the draw on ``193b75c`` the survivors
+are 14, and 91, 100, 101 and 108 in control logic, the same mutants as 14, 91, 99,
+100 and 107 below. Each is answered by a test where the ports can show it, by a
+rule added to the interface specification, or by the reasoning that shows it
+equivalent at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -187,15 +228,6 @@ specification, or by the reasoning that shows them equivalent at the ports.
        feedback only when the product sits on a rounding step of 16384 or 128
        below one. ``loop_round`` drives exactly such samples, so every one of
        them changes *yn* by one.
-   * - 28, ``adapt_shadow.sv`` apply stuck at 1 in ``apply && apply_seen``
-     - Equivalent. The LMS shadows then load at the apply edge *A* as before and
-       once more at *A* + 2, from the register contents of the cycle after *A*.
-       A register write lands at the ``clk_cfg`` edge after its data word, and
-       the next data word after that of the ``APPLY`` write is accepted at least
-       four ``clk_cfg`` cycles later, so no register changes at *A* and the second
-       load repeats the first. An ``rst_n`` in between resets the shadows first,
-       because ``obs_rst_n`` falls at the same ``clk_obs`` edge as ``cfg_rst_n``
-       or earlier.
    * - 91, ``capture_unit.sv`` ``start_seen`` held at 0
      - Equivalent. The start pulse lasts one ``clk_cfg`` cycle, so the capture is
        armed again at its second ``clk_obs`` edge. It is already active there,
@@ -238,30 +270,33 @@ specification, or by the reasoning that shows them equivalent at the ports.
        the packer clock runs at both edges because ``packer_run`` needs
        ``armed`` and ``armed_delayed``.
 
-The mutant check cannot prove mutants 14, 28, 91, 99, 100 and 107 within its time
+The mutant check cannot prove mutants 14, 91, 99, 100 and 107 within its time
 limit, because each rests on a bound or a protocol property that holds over many
 cycles, so they stay listed as survivors in its report.
 
 The RTL assertions on the enable-held configuration transfers (sources stable
-for the cycles before the apply edge) run in every bench run.
+for the cycles before the apply edge, and before a held-back load of the LMS
+shadows) run in every bench run. An earlier draw, on commit ``55819d1``, left a
+mutant of that commit's ``adapt_shadow`` alive (its apply-edge shadows loading at
+every edge but the apply edge), and ``apply_pass`` gained the writes behind an
+apply that killed it (commit ``c59bdf1``); that logic is gone since ``0a135fe``.
 
 
 Derivative at three taps
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The same bench, equal to the locked copy, runs on the derivative through its own
-design description, which sets the define ``BISHA_DPD_TAPS`` to 3 for the RTL and
-the bench. ``signoff run signoff/bisha_dpd_taps3.toml --only
-lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench-taps3`` passed
-on the RTL of release 1.3 with the define (run of 2026-12-21): every bench run
-passed, with ``lms_cycles`` 768, ``actuator_latency`` 18 and
-``samples_per_kcycle`` 1000. Lines are 99.8% covered (1,026 of 1,028) and branches
-99.3% (426 of 429). The mutant check caught 27 of 30 mutants over all modules and
-16 of 20 in control logic (2 more proved equivalent). ``make ci`` runs this check
-for both configurations.
+The same bench runs on the derivative through its own design description, which
+sets the define ``BISHA_DPD_TAPS`` to 3 for the RTL and the bench. ``make bench
+CONFIG=taps3`` (``signoff run signoff/bisha_dpd_taps3.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench-taps3``) passed on
+commit ``193b75c`` (run of 2026-12-22): every bench run passed, with ``lms_cycles``
+768, ``actuator_latency`` 18 and ``samples_per_kcycle`` 1000. Lines are 99.8%
+covered (1,032 of 1,034) and branches 99.3% (430 of 433). The mutant check caught
+28 of 30 mutants over all modules and 16 of 20 in control logic (2 more proved
+equivalent). ``make ci`` runs this check for both configurations.
 
-Five of the seven survivors are the base's survivors 28, 91, 99, 100 and 107
-(numbered 108 in this draw), answered above. Two are new and not yet answered:
+Four of the six survivors are the base's survivors 91, 100, 101 and 108 (numbered
+109 in this draw), answered above. Two are not yet answered:
 
 - 10, ``table_memory.sv``, the write clock of master 1 (present only at
   ``TAPS`` = 3) taken from the inverted read clock of master 0. The bench reads
