@@ -91,7 +91,7 @@ module adapt_shadow #(
 
   for (genvar depth = 1; depth < 4; depth++) begin : held_check
     always @(posedge clk)
-      if (rst_n && load && $past(rst_n, depth))
+      if (rst_n && load)
         source_held: assert (sources == $past(sources, depth));
   end
 
