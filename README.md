@@ -18,6 +18,23 @@ buffers in yellow and clock gates in cyan, and the six register-file macros alon
 
 ## Status
 
+The RTL on `main` mends two faults of release 1.3 (an apply during an LMS pass switched the LMS
+values at different slots, and a `STATUS` read at the end of a capture or pass could show
+neither the ACTIVE bit nor the outcome): an apply that comes during a pass is held back from the
+LMS shadows until the pass ends, with writes to their registers waiting meanwhile, and `STATUS`
+reads the outcome pulses with the sticky bits (`doc/interface.rst`, *Configuration and apply*
+and *Registers*). The bench tests `apply_pass` and `status_edges` fail on release 1.3's RTL and
+pass on it at both tap counts. Its layout, run f15 on commit `86f6275` (`runs/f15.rst`), is
+**not signed off**: `SIGNOFF FAIL` on setup at SS (-49.1 ps in the actuator's index unit after
+the route ECO), on 17 slew pins at FF on the same paths and on the record check, and the own
+clock report has two tree offsets over their bounds (82.5 ps against 80, 140.9 against 140).
+Runs f13 and f14 (`runs/f13.rst`, `runs/f14.rst`) record the first form of the mend, given up in
+layout. The derivative was carried through global route on the same RTL (tree stage at SS:
+323.0 / 369.7 / 375.8 ps insertion, 59.0 / 72.3 / 62.4 ps skew); its record is not written.
+Until f15's misses are mended, release 1.3 below stays the signed-off release, and the figures
+in the rest of this section are release 1.3's.
+
+
 Release 1.3, the base at `TAPS` = 2, is the signed-off release, and everything in this section is
 about it; the derivative at three taps has reached global route (next section).
 The base is signed off. Run f12 is one `make signoff` on a clean clone of commit `4b52adb` with an empty
