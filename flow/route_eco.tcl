@@ -121,8 +121,11 @@ if {[info exists ::env(ROUTE_ECO_CORNER)]} {
   figures $corner "after the repair, placement estimate on changed nets"
 
   # setup, which hold buffers must not break
+  # The nets that the repairs above changed have no routes that match them, and buffering from
+  # routes stops the session (RSZ-0074, found on a small test block), so setup is repaired by
+  # sizing, pin swaps and cloning alone.
   if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_buffering -verbose
     figures $corner "after the setup repair"
   }
 
@@ -208,7 +211,7 @@ if {[info exists ::env(ROUTE_ECO_CORNER)]} {
       lappend edits [list touch $name]
     }
   }
-  set file [open $::env(OBJECTS_DIR)/route_eco_$corner.txt w]
+  set file [open $::env(OBJECTS_DIR)/route_eco_$corner$::env(ROUTE_ECO_SUFFIX).txt w]
   puts $file [join $edits "\n"]
   close $file
   utl::info FLW 980 "Route ECO at the $corner corner: $changed_cells cells added or changed, [dict size $touched] nets touched."
@@ -216,106 +219,134 @@ if {[info exists ::env(ROUTE_ECO_CORNER)]} {
 }
 
 # routing process
-proc eco_session {script corner repair} {
-  set log $::env(LOG_DIR)/5_2_route_eco_$corner[expr {$repair ? "" : "_after"}].log
-  exec env ROUTE_ECO_CORNER=$corner ROUTE_ECO_REPAIR=$repair CORNERS=$corner \
+# Round 1 is named as before; a later round's logs and edit lists end in _round<N>.
+proc eco_session {script corner repair round} {
+  set suffix [expr {$round == 1 ? "" : "_round$round"}]
+  set log $::env(LOG_DIR)/5_2_route_eco_$corner$suffix[expr {$repair ? "" : "_after"}].log
+  exec env ROUTE_ECO_CORNER=$corner ROUTE_ECO_REPAIR=$repair ROUTE_ECO_SUFFIX=$suffix CORNERS=$corner \
     $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) -no_splash $script >& $log
   set handle [open $log]
+  set missed 0
   foreach line [split [read $handle] "\n"] {
     if {[string match "route eco *" $line] || [regexp {FLW-098[045]} $line]} {
       puts $line
     }
+    if {[regexp {FLW-098[45]} $line]} {
+      set missed 1
+    }
   }
   close $handle
+  return $missed
 }
 
 set block [ord::get_db_block]
 # routing the new nets takes a little of the margin back
 set ::env(ROUTE_ECO_HOLD_MARGIN) 5
-set rerouted [dict create]
-global_route -start_incremental
+# The ECO's own reroute can detour a net that the repair estimated by placement (run f15: setup
+# +2.9 ps at SS on the estimate, -49.1 ps and 17 slew pins at FF after the reroute, in the
+# actuator's index unit). So the repair is done again on the rerouted, extracted wires while a
+# corner misses setup or the slew and capacitance limits after a reroute, up to three rounds.
+set max_rounds 3
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set suffix [expr {$round == 1 ? "" : "_round$round"}]
+  set rerouted [dict create]
+  global_route -start_incremental
 
-# The second session sees the first one's nets without wires or parasitics. The slow corner
-# goes first: it changes a few nets, and the fast one then adds hold buffers on any of them.
-foreach corner {slow fast} {
+  # The second session sees the first one's nets without wires or parasitics. The slow corner
+  # goes first: it changes a few nets, and the fast one then adds hold buffers on any of them.
+  foreach corner {slow fast} {
+    write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
+    eco_session $eco_script $corner 1 $round
+
+    set handle [open $::env(OBJECTS_DIR)/route_eco_$corner$suffix.txt]
+    set edits [split [string trim [read $handle]] "\n"]
+    close $handle
+    set added 0
+    foreach edit $edits {
+      if {$edit eq ""} {
+        continue
+      }
+      set arguments [lrange $edit 1 end]
+      switch [lindex $edit 0] {
+        net {
+          odb::dbNet_create $block {*}$arguments
+        }
+        inst {
+          lassign $arguments name master x y orient
+          set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+          $inst setOrient $orient
+          $inst setLocation $x $y
+          $inst setPlacementStatus PLACED
+          incr added
+        }
+        master {
+          lassign $arguments name master
+          [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+        }
+        place {
+          lassign $arguments name x y orient
+          set inst [$block findInst $name]
+          $inst setOrient $orient
+          $inst setLocation $x $y
+        }
+        connect {
+          lassign $arguments name pin net_name
+          set iterm [[$block findInst $name] findITerm $pin]
+          if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+          }
+          if {$net_name ne ""} {
+            $iterm connect [$block findNet $net_name]
+          }
+        }
+        remove {
+          odb::dbInst_destroy [$block findInst {*}$arguments]
+        }
+        touch {
+          dict set rerouted {*}$arguments 1
+        }
+        default {
+          utl::error FLW 981 "Unknown route ECO edit: $edit"
+        }
+      }
+    }
+    utl::info FLW 982 "Replayed [llength $edits] edits of the $corner session of round $round, $added cells added."
+
+    # rewired nets lose their wires
+    foreach name [dict keys $rerouted] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  file delete $::env(RESULTS_DIR)/5_2_route_eco.odb
+  global_connect
+  check_placement -verbose
+
+  # the routed wires fill some tiles past the global router's model (GRT-0116 on run f03), and the
+  # detailed router, which sees the real tracks, decides
+  global_route -end_incremental -allow_congestion
+  if {[dict size $rerouted] > 0} {
+    set start [clock seconds]
+    detailed_route {*}$::all_args
+    utl::info FLW 983 [format "Route ECO round %d: %d nets rerouted in %.1f minutes, %d violations left." \
+      $round [dict size $rerouted] [expr {([clock seconds] - $start) / 60.0}] [detailed_route_num_drvs]]
+  }
+
   write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
-  eco_session $eco_script $corner 1
-
-  set handle [open $::env(OBJECTS_DIR)/route_eco_$corner.txt]
-  set edits [split [string trim [read $handle]] "\n"]
-  close $handle
-  set added 0
-  foreach edit $edits {
-    set arguments [lrange $edit 1 end]
-    switch [lindex $edit 0] {
-      net {
-        odb::dbNet_create $block {*}$arguments
-      }
-      inst {
-        lassign $arguments name master x y orient
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        incr added
-      }
-      master {
-        lassign $arguments name master
-        [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-      }
-      place {
-        lassign $arguments name x y orient
-        set inst [$block findInst $name]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-      }
-      connect {
-        lassign $arguments name pin net_name
-        set iterm [[$block findInst $name] findITerm $pin]
-        if {[$iterm getNet] ne "NULL"} {
-          $iterm disconnect
-        }
-        if {$net_name ne ""} {
-          $iterm connect [$block findNet $net_name]
-        }
-      }
-      remove {
-        odb::dbInst_destroy [$block findInst {*}$arguments]
-      }
-      touch {
-        dict set rerouted {*}$arguments 1
-      }
-      default {
-        utl::error FLW 981 "Unknown route ECO edit: $edit"
-      }
+  set missed 0
+  foreach corner {fast slow} {
+    if {[eco_session $eco_script $corner 0 $round]} {
+      set missed 1
     }
   }
-  utl::info FLW 982 "Replayed [llength $edits] edits of the $corner session, $added cells added."
-
-  # rewired nets lose their wires
-  foreach name [dict keys $rerouted] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+  file delete $::env(RESULTS_DIR)/5_2_route_eco.odb
+  if {!$missed} {
+    utl::info FLW 986 "Route ECO: setup, slew and capacitance met at both corners after round $round."
+    break
+  }
+  if {$round == $max_rounds} {
+    utl::warn FLW 987 "Route ECO: misses remain after $max_rounds rounds."
   }
 }
-file delete $::env(RESULTS_DIR)/5_2_route_eco.odb
-global_connect
-check_placement -verbose
-
-# the routed wires fill some tiles past the global router's model (GRT-0116 on run f03), and the
-# detailed router, which sees the real tracks, decides
-global_route -end_incremental -allow_congestion
-if {[dict size $rerouted] > 0} {
-  set start [clock seconds]
-  detailed_route {*}$::all_args
-  utl::info FLW 983 [format "Route ECO: %d nets rerouted in %.1f minutes, %d violations left." \
-    [dict size $rerouted] [expr {([clock seconds] - $start) / 60.0}] [detailed_route_num_drvs]]
-}
-
-write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
-foreach corner {fast slow} {
-  eco_session $eco_script $corner 0
-}
-file delete $::env(RESULTS_DIR)/5_2_route_eco.odb

@@ -61,44 +61,67 @@ set logs {tree_fast 4_2_hold.log tree_slow 4_2_hold_slow.log eco_fast 5_2_route_
 # the last row of the hold repair table, and a log that never got to its end is refused.
 set inserted [dict create]
 set violating [dict create]
+# A route ECO session of a later round (flow/route_eco.tcl) has a log of its own, whose counts add
+# to its corner's.
+proc round_files {pattern} {
+  set found {}
+  foreach path [glob -nocomplain $pattern] {
+    if {[regexp {_round(\d+)\.(log|txt)$} $path -> round]} {
+      lappend found [list $round $path]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+set session_logs [dict create]
 foreach session $sessions {
   set path $::env(LOG_DIR)/[dict get $logs $session]
-  if {![file readable $path]} {
-    fail "$path cannot be read"
+  set paths [list $path]
+  if {[string match eco_* $session]} {
+    lappend paths {*}[round_files [file rootname $path]_round*.log]
   }
-  set end [expr {[string match tree_* $session] ? {^write_db } : {FLW-0980}}]
-  set handle [open $path]
+  dict set session_logs $session $paths
+}
+foreach session $sessions {
   set counts {}
   set rows {}
   set found 0
-  set table 0
-  set complete 0
-  foreach line [split [read $handle] "\n"] {
-    if {[regexp {RSZ-0032\] Inserted (\d+) hold buffers} $line -> count]} {
-      lappend counts $count
-    } elseif {[regexp {RSZ-0046\] Found (\d+) endpoints with hold violations} $line -> count]} {
-      incr found $count
-    } elseif {[regexp {No hold violations found} $line]} {
-      lappend rows 0
-    } elseif {[regexp {^Iteration \| Resized \| Buffers \| Cloned Gates} $line]} {
-      set table 1
-    } elseif {$table && [regexp {^\s*final \|\s*\d+ \|\s*(\d+) \|} $line -> count]} {
-      lappend rows $count
-      set table 0
-    } elseif {[regexp $end $line]} {
-      set complete 1
+  foreach path [dict get $session_logs $session] {
+    if {![file readable $path]} {
+      fail "$path cannot be read"
     }
-  }
-  close $handle
-  if {!$complete} {
-    fail "$path is incomplete: no line matching '$end'"
-  }
-  if {[llength $rows] == 0} {
-    fail "$path has no hold repair"
+    set end [expr {[string match tree_* $session] ? {^write_db } : {FLW-0980}}]
+    set handle [open $path]
+    set rows_before [llength $rows]
+    set table 0
+    set complete 0
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {RSZ-0032\] Inserted (\d+) hold buffers} $line -> count]} {
+        lappend counts $count
+      } elseif {[regexp {RSZ-0046\] Found (\d+) endpoints with hold violations} $line -> count]} {
+        incr found $count
+      } elseif {[regexp {No hold violations found} $line]} {
+        lappend rows 0
+      } elseif {[regexp {^Iteration \| Resized \| Buffers \| Cloned Gates} $line]} {
+        set table 1
+      } elseif {$table && [regexp {^\s*final \|\s*\d+ \|\s*(\d+) \|} $line -> count]} {
+        lappend rows $count
+        set table 0
+      } elseif {[regexp $end $line]} {
+        set complete 1
+      }
+    }
+    close $handle
+    if {!$complete} {
+      fail "$path is incomplete: no line matching '$end'"
+    }
+    if {[llength $rows] == $rows_before} {
+      fail "$path has no hold repair"
+    }
   }
   set count [tcl::mathop::+ 0 {*}$counts]
   if {$count != [tcl::mathop::+ {*}$rows]} {
-    fail "$path: RSZ-0032 counts $count hold buffers, the repair table [tcl::mathop::+ {*}$rows]"
+    fail "[join [dict get $session_logs $session] {, }]: RSZ-0032 counts $count hold buffers, the repair\
+tables [tcl::mathop::+ {*}$rows]"
   }
   dict set inserted $session $count
   dict set violating $session $found
@@ -183,24 +206,29 @@ if {$routed} {
     }
   }
   if {[llength $edit_lists] > 0} {
-    foreach session {eco_fast eco_slow} path $edit_lists {
-      set handle [open $path]
-      foreach line [split [read $handle] "\n"] {
-        set name [lindex $line 1]
-        if {[lindex $line 0] ne "inst" || [hold_number $name] eq ""} {
-          continue
+    set list_names {}
+    foreach session {eco_fast eco_slow} first $edit_lists {
+      set paths [list $first {*}[round_files [file rootname $first]_round*.txt]]
+      lappend list_names {*}[lmap path $paths {file tail $path}]
+      foreach path $paths {
+        set handle [open $path]
+        foreach line [split [read $handle] "\n"] {
+          set name [lindex $line 1]
+          if {[lindex $line 0] ne "inst" || [hold_number $name] eq ""} {
+            continue
+          }
+          if {![dict exists $eco $name]} {
+            puts "FAIL $name of [file tail $path] is no route ECO cell of [file tail $odb]"
+            incr failures
+            continue
+          }
+          dict set session_of $name $session
         }
-        if {![dict exists $eco $name]} {
-          puts "FAIL $name of [file tail $path] is no route ECO cell of [file tail $odb]"
-          incr failures
-          continue
-        }
-        dict set session_of $name $session
+        close $handle
       }
-      close $handle
     }
     lappend split_text "ECO FF and SS: hold cells of [file tail $odb] that [file tail $cts_odb] lacks,\
-by the sessions' edit lists [file tail [lindex $edit_lists 0]] and [file tail [lindex $edit_lists 1]]"
+by the sessions' edit lists [join $list_names {, }]"
   } elseif {[dict get $inserted eco_slow] == 0 || [dict get $inserted eco_fast] == 0} {
     set session [expr {[dict get $inserted eco_slow] == 0 ? "eco_fast" : "eco_slow"}]
     foreach name [dict keys $eco] {
