@@ -1359,6 +1359,18 @@ out at a median of 0.947 of the estimate and a 95th percentile of 1.034, and the
 worst pin at sign-off was at 16.21 fF of its 23.04 fF limit, so the same 10% is
 kept for capacitance.
 
+The route ECO repeats itself on its own result. After its reroute each corner is timed again on
+the extracted wires, and while either corner misses setup or a slew or capacitance limit, the
+repair, the replay and the reroute run again on the rerouted block, up to three rounds
+(``FLW-0986`` when both corners are met, ``FLW-0987`` when misses remain after the third). In run
+f15 the single round read +2.9 ps of setup at SS with the nets that it changed on placement
+estimates, and -49.1 ps with 17 pins over the slew limit at FF once it had rerouted them, all in
+the actuator's index unit; that round could not see the miss. The setup repair of a session
+sizes, swaps pins and clones but does not buffer: the nets that the electrical and hold repairs
+change in the same session have no routes that match them, and buffering from routes stopped the
+session on the flow's ``gcd`` example at a 240 ps clock (``RSZ-0074``). A later round's logs and edit lists end in
+``_round<N>``, and ``scripts/hold_buffers.tcl`` adds them to their corner's session.
+
 Hold repair
 ~~~~~~~~~~~
 

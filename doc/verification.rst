@@ -355,7 +355,8 @@ runs each corner as a target of its own, so both run when one fails.
      - the hold buffers of a routed database by endpoint kind (scan hop, register data pin,
        register-file input, output port, port input with the ``scan_in`` chain heads apart)
        and by the repair session that inserted them (tree stage at FF and SS, route ECO at FF
-       and SS), from the cells that each stage's database adds and the ECO sessions' edit lists
+       and SS), from the cells that each stage's database adds and the ECO sessions' edit lists,
+       a later ECO round's logs and edit lists added to their corner
      - each session's count equals the RSZ-0032 count of its log, and every buffer reaches an
        endpoint of a listed kind
    * - ``scripts/cross_ratio_slack.tcl`` and ``scripts/cross_ratio_table.tcl``

@@ -122,7 +122,7 @@ if {[info exists ::env(ROUTE_ECO_CORNER)]} {
 
   # setup, which hold buffers must not break
   # The nets that the repairs above changed have no routes that match them, and buffering from
-  # routes stops the session (RSZ-0074, found on a small test block), so setup is repaired by
+  # routes stops the session (RSZ-0074, seen on the flow's gcd example at a 240 ps clock), so setup is repaired by
   # sizing, pin swaps and cloning alone.
   if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_buffering -verbose

@@ -313,6 +313,44 @@ after global route (hold at FF on ``clk_dpd``).
      - 7,968
      - 54.2% / 55.2%
      - 58,159 / 57,949
+   * - f13
+     - base
+     - stopped in global routing after the tree stage (RTL of ``55819d1``, LMS copy from the
+       actuator); tree stage ``clk_obs`` skew 98.3 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 54.30% / -
+     - 57,651 / -
+   * - f14
+     - base
+     - stopped in detailed placement (``DPL-0036`` on 42 cells of the LMS copy region)
+     -
+     -
+     -
+     -
+     - 2.06% of tiles (global placement)
+     -
+     -
+     -
+     -
+   * - f15
+     - base
+     - GDS, ``make signoff`` on a clean clone of ``86f6275`` (held-back apply); ``SIGNOFF FAIL``
+       on slack, electrical and record
+     - -49.1 / -515.9 (the index unit; the other pairs not read)
+     -
+     -
+     -
+     -
+     - DRC check passes
+     -
+     - 54.16% / -
+     - 57,874 / -
    * - d01
      - taps3
      - detailed placement, setup repair
@@ -418,7 +456,10 @@ run of release 1.1, with ``f10_routed.png``, ``f10_clock_tree.png`` and ``f10_cr
 ``hold_shift.rst`` (hold slack from the tree stage to the routed block per endpoint kind in f08 to
 f11), ``h08.rst`` (the tries h07 and h08 of chains reordered after the tree and a scan-hop margin), ``h09.rst`` (the first build with the margins per endpoint kind and the reordered chains, whose
 reorder moved a functional load), ``f12.rst`` (the release run of release 1.3, the current result,
-with ``f12_routed.png``, ``f12_clock_tree.png`` and ``f12_cross_ratio.rst``). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
+with ``f12_routed.png``, ``f12_clock_tree.png`` and ``f12_cross_ratio.rst``), ``f13.rst`` and
+``f14.rst`` (the LMS copy of the first mend of the apply during a pass, stopped after the tree
+stage and in detailed placement), ``f15.rst`` (the held-back apply through sign-off, not signed
+off, with ``f15_routed.png``). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
 For the derivative: ``d01.rst`` (the first placement, and the base's stage hashes before and after
 the configuration), ``d02.rst`` (the packet unit fenced under its pins, with ``d02_placed.png``),
 ``t01.rst`` to ``t04.rst`` (the trial tree and the trunk on M6 and M7, with the budget
