@@ -60,6 +60,7 @@ if {[info exists ::env(ROUTE_ECO_CORNER)]} {
     }
     puts [format "route eco %s %s: %d slew and %d capacitance violations" $corner $label \
       [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    set ::worst_hold $hold
   }
 
   if {!$::env(ROUTE_ECO_REPAIR)} {
@@ -69,6 +70,9 @@ if {[info exists ::env(ROUTE_ECO_CORNER)]} {
     }
     if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
       utl::warn FLW 985 "Slew or capacitance limits missed at the $corner corner after the ECO route."
+    }
+    if {$::worst_hold ne "NA" && $::worst_hold < 0} {
+      utl::warn FLW 975 "Hold misses at the $corner corner after the ECO route."
     }
     exit
   }
@@ -226,13 +230,17 @@ proc eco_session {script corner repair round} {
   exec env ROUTE_ECO_CORNER=$corner ROUTE_ECO_REPAIR=$repair ROUTE_ECO_SUFFIX=$suffix CORNERS=$corner \
     $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) -no_splash $script >& $log
   set handle [open $log]
-  set missed 0
+  set missed {}
   foreach line [split [read $handle] "\n"] {
-    if {[string match "route eco *" $line] || [regexp {FLW-098[045]} $line]} {
+    if {[string match "route eco *" $line] || [regexp {FLW-0(98[045]|975)} $line]} {
       puts $line
     }
-    if {[regexp {FLW-098[45]} $line]} {
-      set missed 1
+    if {[regexp {FLW-0984} $line]} {
+      lappend missed setup
+    } elseif {[regexp {FLW-0985} $line]} {
+      lappend missed electrical
+    } elseif {[regexp {FLW-0975} $line]} {
+      lappend missed hold
     }
   }
   close $handle
@@ -242,19 +250,27 @@ proc eco_session {script corner repair round} {
 set block [ord::get_db_block]
 # routing the new nets takes a little of the margin back
 set ::env(ROUTE_ECO_HOLD_MARGIN) 5
-# The ECO's own reroute can detour a net that the repair estimated by placement (run f15: setup
-# +2.9 ps at SS on the estimate, -49.1 ps and 17 slew pins at FF after the reroute, in the
-# actuator's index unit). So the repair is done again on the rerouted, extracted wires while a
-# corner misses setup or the slew and capacitance limits after a reroute, up to three rounds.
+# The routed wire of a net that the repair changed can be slower than its placement estimate (run
+# f15: setup +2.9 ps at SS on the estimate, -49.1 ps and 17 slew pins at FF after the reroute, in
+# the actuator's index unit). So the repair is done again on the rerouted, extracted wires while a
+# corner misses setup, hold or the slew and capacitance limits after a reroute, up to three rounds.
+# The first session of a round sees every net on its extracted wire, and the second sees the nets
+# that the first changed on placement estimates. In the next round a corner that missed a slew or
+# capacitance limit goes first, so that its electrical repair sees the routed wire of the net that
+# misses: in run f16 the slow session went first in every round, and its setup repair resized the
+# loads of a 72-pin net of the index unit, so that the fast session saw that net unrouted and
+# found no slew miss, while the rerouted net missed the slew limit at FF after each of the rounds.
 set max_rounds 3
+set order {slow fast}
 for {set round 1} {$round <= $max_rounds} {incr round} {
   set suffix [expr {$round == 1 ? "" : "_round$round"}]
   set rerouted [dict create]
   global_route -start_incremental
 
-  # The second session sees the first one's nets without wires or parasitics. The slow corner
-  # goes first: it changes a few nets, and the fast one then adds hold buffers on any of them.
-  foreach corner {slow fast} {
+  # The second session sees the first one's nets without wires or parasitics. In the first round
+  # the slow corner goes first: it changes a few nets, and the fast one then adds hold buffers on
+  # any of them.
+  foreach corner $order {
     write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
     eco_session $eco_script $corner 1 $round
 
@@ -335,16 +351,23 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
 
   write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
-  set missed 0
+  set missed {}
+  set first {}
   foreach corner {fast slow} {
-    if {[eco_session $eco_script $corner 0 $round]} {
-      set missed 1
+    set misses [eco_session $eco_script $corner 0 $round]
+    lappend missed {*}$misses
+    if {"electrical" in $misses} {
+      lappend first $corner
     }
   }
   file delete $::env(RESULTS_DIR)/5_2_route_eco.odb
-  if {!$missed} {
-    utl::info FLW 986 "Route ECO: setup, slew and capacitance met at both corners after round $round."
+  if {[llength $missed] == 0} {
+    utl::info FLW 986 "Route ECO: setup, hold, slew and capacitance met at both corners after round $round."
     break
+  }
+  set order [concat $first [lmap corner {slow fast} {expr {$corner in $first ? [continue] : $corner}}]]
+  if {$round < $max_rounds} {
+    utl::info FLW 909 "Route ECO round [expr {$round + 1}]: [join [lsort -unique $missed] {, }] missed, sessions in the order [join $order {, }]."
   }
   if {$round == $max_rounds} {
     utl::warn FLW 987 "Route ECO: misses remain after $max_rounds rounds."
