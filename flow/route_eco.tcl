@@ -121,6 +121,75 @@ if {[info exists ::env(ROUTE_ECO_CORNER)]} {
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   figures $corner "after the electrical repair"
 
+  # loads split behind buffers
+  # The electrical repair buffers a net by its own estimate of the net's wire, so a net whose
+  # extracted wire misses the slew limit while that estimate does not is left as it was (runs f16
+  # and f17: dpd_path/index/net5771, a BUFx16f driving 72 loads, 57.5 fF, over 15 x 31 um of the
+  # index fence, 329 ps at FF against 320 after every round). Each net whose loads still miss the
+  # limit after the electrical repair and that has at least 8 loads gets its cell loads split
+  # along the longer side of their box into groups of at most 16, each behind a buffer at the
+  # centre of its group.
+  proc split_loads {corner suffix} {
+    sta::with_output_to_variable text {
+      report_check_types -max_slew -violators -digits 1
+    }
+    set nets [dict create]
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        set pin [get_pins $pin_name]
+        if {[get_property $pin direction] ne "input"} {
+          continue
+        }
+        set net [get_nets -of_objects $pin]
+        dict set nets [get_full_name $net] $net
+      }
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    dict for {name net} $nets {
+      if {[[sta::sta_to_db_net $net] isSpecial]} {
+        continue
+      }
+      set loads {}
+      foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] ne "input"} {
+          continue
+        }
+        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+        lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      }
+      if {[llength $loads] < 8} {
+        continue
+      }
+      set xs [lmap load $loads {lindex $load 1}]
+      set ys [lmap load $loads {lindex $load 2}]
+      set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set loads [lsort -real -index $index $loads]
+      set groups [expr {([llength $loads] + 15) / 16}]
+      set size [expr {([llength $loads] + $groups - 1) / $groups}]
+      for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        if {[llength $members] == 0} {
+          continue
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 2}]] / [llength $members]}]
+        set buffer_name route_eco_split_${corner}${suffix}_$count
+        insert_buffer -buffer_cell [get_lib_cells */BUFx6f_ASAP7_75t_L] \
+          -load_pins [lmap load $members {lindex $load 0}] -location [list $x $y] \
+          -buffer_name $buffer_name -net_name ${buffer_name}_net
+        incr count
+      }
+      utl::info FLW 910 "Route ECO at the $corner corner: [llength $loads] loads of $name split behind $groups buffers."
+    }
+    return $count
+  }
+  if {[sta::max_slew_violation_count] > 0 && [split_loads $corner $::env(ROUTE_ECO_SUFFIX)] > 0} {
+    figures $corner "after the load split"
+  }
+
   repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -setup_margin 0 -repair_tns 100 -verbose
   figures $corner "after the repair, placement estimate on changed nets"
 
