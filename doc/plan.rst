@@ -1360,15 +1360,27 @@ worst pin at sign-off was at 16.21 fF of its 23.04 fF limit, so the same 10% is
 kept for capacitance.
 
 The route ECO repeats itself on its own result. After its reroute each corner is timed again on
-the extracted wires, and while either corner misses setup or a slew or capacitance limit, the
-repair, the replay and the reroute run again on the rerouted block, up to three rounds
+the extracted wires, and while either corner misses setup, hold or a slew or capacitance limit,
+the repair, the replay and the reroute run again on the rerouted block, up to three rounds
 (``FLW-0986`` when both corners are met, ``FLW-0987`` when misses remain after the third). In run
 f15 the single round read +2.9 ps of setup at SS with the nets that it changed on placement
 estimates, and -49.1 ps with 17 pins over the slew limit at FF once it had rerouted them, all in
-the actuator's index unit; that round could not see the miss. The setup repair of a session
-sizes, swaps pins and clones but does not buffer: the nets that the electrical and hold repairs
-change in the same session have no routes that match them, and buffering from routes stopped the
-session on the flow's ``gcd`` example at a 240 ps clock (``RSZ-0074``). A later round's logs and edit lists end in
+the actuator's index unit. The first session of a round sees every net on its extracted wire and
+the second sees the nets that the first changed on placement estimates, so a corner that missed a
+slew or capacitance limit leads the next round (``FLW-0909``; in run f16 the slow session led
+every round and the fast one never saw the missing net routed).
+
+The electrical repair buffers a net by its own estimate of the wire, and left the net behind the
+misses of runs f16 and f17, ``dpd_path/index/net5771``, as it was: a ``BUFx16f`` driving 72 loads
+(57.5 fF) over 15 x 31 um of the index fence, 329 ps at FF against the 320 ps limit on its
+extracted wire, and 95.7 ps of wire delay on the worst setup path at SS. So after the electrical
+repair, each net whose loads still miss the slew limit and that has at least 8 loads has its cell
+loads split along the longer side of their box into groups of at most 16, each behind a
+``BUFx6f`` at the centre of its group (``FLW-0910``); detailed placement legalizes the buffers and
+the reroute routes the new nets. The setup repair of a session sizes, swaps pins and clones but
+does not buffer: the nets that the electrical and hold repairs change in the same session have no
+routes that match them, and buffering from routes stopped the session on the flow's ``gcd``
+example at a 240 ps clock (``RSZ-0074``). A later round's logs and edit lists end in
 ``_round<N>``, and ``scripts/hold_buffers.tcl`` adds them to their corner's session.
 
 Hold repair
