@@ -38,8 +38,11 @@ globalroute: cts
 	$(call stage,globalroute,$(GLOBALROUTE_HASH),$(RESULTS_DIR)/5_1_grt.odb,\
 	  $(ORFS_ROUTE) do-5_1_grt)
 
+# a route stage that runs again first removes the route ECO's logs and edit lists of the last one,
+# whose later rounds it might not repeat
 route: globalroute
 	$(call stage,route,$(ROUTE_HASH),$(RESULTS_DIR)/5_route.odb,\
+	  rm -f $(LOG_DIR)/5_2_route_eco_* $(FLOW_WORK)/objects/asap7/bisha_dpd/$(FLOW_VARIANT)/route_eco_* && \
 	  $(ORFS_ROUTE) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: route

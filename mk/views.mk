@@ -77,7 +77,7 @@ $(VIEWS_DIR)/bisha_dpd_%.sdc: FORCE
 
 $(VIEWS_DIR)/checks/cross_ratio_%.txt: FORCE
 	@mkdir -p $(dir $@)
-	$(call views_run,cross_ratio_$*,env ODB=$(VIEWS_ODB) CORNER=$* CLOCKS=propagated SPEF=$(VIEWS_RESULTS)/6_final.spef \
+	$(call views_run,cross_ratio_$*,env $(CHECK_ENV) ODB=$(VIEWS_ODB) CORNER=$* CLOCKS=propagated SPEF=$(VIEWS_RESULTS)/6_final.spef \
 	  ROWS=$@ $(VIEWS_OPENROAD) scripts/cross_ratio_slack.tcl)
 
 # a negative slack in the table is left to sign-off, and any other failure of the table stops the views
