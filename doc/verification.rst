@@ -550,6 +550,12 @@ Each script was run once on a bad input, kept in ``build/checks``.
    * - ``hold_buffers.tcl``
      - a variant built before the route ECO wrote its session logs
      - FAIL, ``5_2_route_eco_fast.log cannot be read``
+   * - ``hold_buffers.tcl``
+     - run f18's logs with run f17's round-3 session log beside them, cut off when f17 was
+       stopped
+     - FAIL, ``5_2_route_eco_fast_round3.log is incomplete: no line matching 'FLW-0980'``; with
+       that log moved out, PASS, the ECO FF count (34) read from ``5_2_route_eco_fast.log`` and
+       ``5_2_route_eco_fast_round2.log``
    * - ``clock_report.tcl``
      - tree-stage database of try h04 with the two divided trunk buffers swapped to
        ``HB4xp67``, at SS with parasitics estimated from placement

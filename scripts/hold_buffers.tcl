@@ -500,7 +500,8 @@ foreach session $sessions {
   }
   set expected [dict get $inserted $session]
   set text [format "%s: %d hold buffers, %d inserted in %s (%d endpoints found violating there)" \
-    [dict get $labels $session] $count $expected [dict get $logs $session] [dict get $violating $session]]
+    [dict get $labels $session] $count $expected \
+    [join [lmap path [dict get $session_logs $session] {file tail $path}] " and "] [dict get $violating $session]]
   if {$count == $expected} {
     puts "PASS $text"
   } else {
