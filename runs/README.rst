@@ -351,6 +351,57 @@ after global route (hold at FF on ``clk_dpd``).
      -
      - 54.16% / -
      - 57,874 / -
+   * - f16
+     - base
+     - GDS on a clean clone (route ECO in rounds, ``5ecc1cb`` / ``c11d848``); sign-off stopped after
+       the route ECO missed in every round
+     - -29.3 / - (after round 3)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - 53.98% / -
+     - 57,874 / -
+   * - f17
+     - base
+     - route stage on f16's global route (``c48cb83``), stopped in round 3 of the route ECO
+     - -44.7 / - (after round 2)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - 53.98% / -
+     - 57,874 / -
+   * - f18
+     - base
+     - GDS, route stage and ``make signoff`` on f16's global route (``42ed396``, load split);
+       ``SIGNOFF PASS``
+     - +2.9 / 0
+     - +116.0 / 0
+     - +506.0 / 0
+     - +5.3
+     - 0
+     - 0 (router); DRC check passes
+     - 7,954
+     - 54.16% / 55.1%
+     - 57,874 / 57,882
+   * - f19
+     - base
+     - GDS, ``make signoff`` on a clean clone of ``42ed396``, the release run of release 1.4;
+       ``SIGNOFF PASS``, routed netlist and DEF byte-equal to f18's
+     - +2.9 / 0
+     - +116.0 / 0
+     - +506.0 / 0
+     - +5.3
+     - 0
+     - 0 (router); DRC check passes
+     - 7,954
+     - 54.16% / 55.1%
+     - 57,874 / 57,882
    * - d01
      - taps3
      - detailed placement, setup repair
@@ -455,11 +506,14 @@ run of release 1.1, with ``f10_routed.png``, ``f10_clock_tree.png`` and ``f10_cr
 ``clock_budget.rst`` from ``clock_segments.csv``), ``f11.rst`` (the release run of release 1.2, with ``f11_routed.png``, ``f11_clock_tree.png`` and ``f11_cross_ratio.rst``),
 ``hold_shift.rst`` (hold slack from the tree stage to the routed block per endpoint kind in f08 to
 f11), ``h08.rst`` (the tries h07 and h08 of chains reordered after the tree and a scan-hop margin), ``h09.rst`` (the first build with the margins per endpoint kind and the reordered chains, whose
-reorder moved a functional load), ``f12.rst`` (the release run of release 1.3, the current result,
+reorder moved a functional load), ``f12.rst`` (the release run of release 1.3,
 with ``f12_routed.png``, ``f12_clock_tree.png`` and ``f12_cross_ratio.rst``), ``f13.rst`` and
 ``f14.rst`` (the LMS copy of the first mend of the apply during a pass, stopped after the tree
 stage and in detailed placement), ``f15.rst`` (the held-back apply through sign-off, not signed
-off, with ``f15_routed.png``). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
+off, with ``f15_routed.png``), ``f16.rst`` and ``f17.rst`` (the route ECO in rounds, which did
+not converge), ``f18.rst`` (the load split, signed off, with ``f18_routed.png``,
+``f18_clock_tree.png`` and ``f18_cross_ratio.rst``) and ``f19.rst`` (the release run of release
+1.4, the current result). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
 For the derivative: ``d01.rst`` (the first placement, and the base's stage hashes before and after
 the configuration), ``d02.rst`` (the packet unit fenced under its pins, with ``d02_placed.png``),
 ``t01.rst`` to ``t04.rst`` (the trial tree and the trunk on M6 and M7, with the budget

@@ -19,4 +19,6 @@ every check passes but the clock report at SS, on the two tree offsets (``clk_ob
 ``clk_dpd`` 82.5 ps against 80, ``clk_cfg`` to ``clk_obs`` 140.9 ps against 140); the hold-buffer
 check passed at once (987, 0, 34 and 0), there being no former run's logs in a clean build. Its
 ``make views`` stopped at the cross-ratio table for want of the wire estimate, as f18's had; it
-was run again in the same clone at the release commit, with the fix of commit ``bea854f``.
+was run again in the same clone at commit ``aa657e9``, with the fix of commit ``bea854f``, and
+passed: every view read back, the SDC slacks equal to sign-off's. ``signoff run --release`` in that
+clone on the same database ended ``SIGNOFF PASS bisha_dpd: 29 passed``.

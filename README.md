@@ -149,7 +149,8 @@ empty `build/`, `runs/f19.rst`) built every result through sign-off and the proj
 Later commits change documents, run records and pictures, the hold-buffer check's message, the
 route stage's removal of a former run's ECO logs (nothing to remove in a clean build) and the wire
 estimate given to the views' cross-ratio table (`mk/views.mk`); `make views` was run again in f19's
-clone at the release commit and read every view back. The block in release 1.4 is signed off:
+clone at commit `aa657e9`, whose scripts and makefiles are the release commit's, and read every
+view back. The block in release 1.4 is signed off:
 `SIGNOFF PASS` at `bisha_dpd` in the plain and the `--release` run, with nothing pending. One
 project check does not pass: the clock report's two tree offsets at SS (open items above).
 
