@@ -34,7 +34,7 @@ The layout of the mended RTL first missed setup at SS in the actuator's index un
 route ECO (run f15, -49.1 ps, and 17 slew pins at FF). The route ECO now repeats its repair on the
 rerouted, extracted wires while a corner misses, lets the corner with a slew miss lead the next
 round, and splits the loads of a net whose extracted wire misses the slew limit that the
-electrical repair leaves (`doc/plan.rst`, *Electrical repair*; runs f16 to f18). Run f19 is one
+electrical repair leaves (`doc/plan.rst`, *Electrical repair by stage*; runs f16 to f18). Run f19 is one
 `make signoff` on a clean clone of commit `42ed396` with an empty `build/`, beside the locked
 limits, on 8 threads with detailed routing on 12 on this 15-core machine: `SIGNOFF PASS
 bisha_dpd: 29 passed`, the lock and record checks included, and `signoff run --release` on the
