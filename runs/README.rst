@@ -511,7 +511,7 @@ with ``f12_routed.png``, ``f12_clock_tree.png`` and ``f12_cross_ratio.rst``), ``
 ``f14.rst`` (the LMS copy of the first mend of the apply during a pass, stopped after the tree
 stage and in detailed placement), ``f15.rst`` (the held-back apply through sign-off, not signed
 off, with ``f15_routed.png``), ``f16.rst`` and ``f17.rst`` (the route ECO in rounds, which did
-not converge), ``f18.rst`` (the load split, signed off, with ``f18_routed.png``,
+not converge), ``f18.rst`` (the load split, ``SIGNOFF PASS`` and not signed off, with ``f18_routed.png``,
 ``f18_clock_tree.png`` and ``f18_cross_ratio.rst``) and ``f19.rst`` (the release run of release
 1.4, the current result). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
 For the derivative: ``d01.rst`` (the first placement, and the base's stage hashes before and after

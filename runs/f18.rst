@@ -1,5 +1,5 @@
-f18: the held-back apply signed off
-====================================
+f18: the held-back apply to SIGNOFF PASS
+========================================
 
 f18 is ``make signoff`` in run f16's clone moved forward to commit ``42ed396``, which changes only
 ``flow/route_eco.tcl`` from f17: the stages up to global routing kept f16's databases (their stage

@@ -19,8 +19,10 @@ tree alone over the placement.
 
 ## Status
 
-Release 1.4, the base at `TAPS` = 2, is signed off, and everything in this section is about it;
-the derivative at three taps has reached global route (next section).
+Release 1.4, the base at `TAPS` = 2, passes `signoff run` (`SIGNOFF PASS` at `bisha_dpd`) and is
+not signed off: the project's clock report misses two tree offsets at SS, which `signoff/pending`
+lists with their figures and bounds. Everything in this section is about release 1.4; the
+derivative at three taps has reached global route (next section).
 
 Release 1.4 mends two faults of release 1.3 in the RTL: an apply during an LMS pass switched the
 LMS values at different slots, and a `STATUS` read at the end of a capture or pass could show
@@ -30,19 +32,17 @@ the LMS shadows until the pass ends, with writes to their registers waiting mean
 apply* and *Registers*). The bench tests `apply_pass` and `status_edges` fail on release 1.3's RTL
 and pass on release 1.4's at both tap counts.
 
-The layout of the mended RTL first missed setup at SS in the actuator's index unit after the
-route ECO (run f15, -49.1 ps, and 17 slew pins at FF). The route ECO now repeats its repair on the
-rerouted, extracted wires while a corner misses, lets the corner with a slew miss lead the next
-round, and splits the loads of a net whose extracted wire misses the slew limit that the
-electrical repair leaves (`doc/plan.rst`, *Electrical repair by stage*; runs f16 to f18). Run f19 is one
+The route ECO repeats its repair on the rerouted, extracted wires while a corner misses, lets the
+corner with a slew miss lead the next round, and splits the loads of a net whose extracted wire
+misses the slew limit that the electrical repair leaves (`doc/plan.rst`, *Electrical repair by
+stage*). Run f19 is one
 `make signoff` on a clean clone of commit `42ed396` with an empty `build/`, beside the locked
 limits, on 8 threads with detailed routing on 12 on this 15-core machine: `SIGNOFF PASS
 bisha_dpd: 29 passed`, the lock and record checks included, and `signoff run --release` on the
 same database ended as given under *Releases*. Run f18, the same commit's route stage and sign-off
 on run f16's global-route database, gave byte-equal routed netlist and DEF and the same sign-off
 figures; its records are `runs/f18.rst` and `runs/f18_cross_ratio.rst`. Every project check
-passes on that database except the clock report at SS, whose two tree offsets stay over their
-bounds (open items below).
+passes on that database except the clock report at SS, on the two tree offsets in the table below.
 
 Figures below are from f19 (equal to f18's) unless a row names another run.
 
@@ -81,12 +81,11 @@ of the wire estimate.
 
 Open items:
 
-- Tree offsets at SS: `clk_obs` to `clk_dpd` 82.5 ps (bound 80, at
-  `lms/bank_wdata_odd[35]` to `dpd_path/tap_gen[1].unit/written_odd[1]`) and `clk_cfg` to
-  `clk_obs` 140.9 ps (bound 140, at `packets/access_request` to the LMS engine's clock gate). The
-  bounds protect the setup budgets of the crossings; those two pairs have +401.3 and +969.1 ps of
-  setup at SS. The offsets were 66.8 and 129.4 ps at the tree stage and grew in routing
-  (`runs/f16.rst`, `runs/f18.rst`); the tree was not changed in release 1.4.
+- The two tree offsets at SS over their bounds (targets table; `signoff/pending`): `clk_obs` to
+  `clk_dpd` at `lms/bank_wdata_odd[35]` to `dpd_path/tap_gen[1].unit/written_odd[1]`, and
+  `clk_cfg` to `clk_obs` at `packets/access_request` to the LMS engine's clock gate. The bounds
+  protect the setup budgets of the crossings; those two pairs have +401.3 and +969.1 ps of setup
+  at SS. The offsets are 66.8 and 129.4 ps at the tree stage and grow in routing (`runs/f18.rst`).
 - `clk_obs` skew at SS is 79.9 ps against 80.
 - The hand-off timing models carry `clk_dpd` alone, and the chip applies the divided clocks'
   two- and four-cycle timing at the `fb_*` and `pkt_*` ports (`doc/integration.rst`).
@@ -150,9 +149,9 @@ Later commits change documents, run records and pictures, the hold-buffer check'
 route stage's removal of a former run's ECO logs (nothing to remove in a clean build) and the wire
 estimate given to the views' cross-ratio table (`mk/views.mk`); `make views` was run again in f19's
 clone at commit `aa657e9`, whose scripts and makefiles are the release commit's, and read every
-view back. The block in release 1.4 is signed off:
-`SIGNOFF PASS` at `bisha_dpd` in the plain and the `--release` run, with nothing pending. One
-project check does not pass: the clock report's two tree offsets at SS (open items above).
+view back. Release 1.4 is not signed off: it gives `SIGNOFF PASS` at `bisha_dpd` in the plain
+and the `--release` run, and the project's clock report misses the two tree offsets at SS that
+`signoff/pending` lists.
 
 ## Build and test
 
