@@ -753,6 +753,21 @@ registers, which sets the ``clk_cfg`` to ``clk_obs`` bound (the LMS engine's uni
 gate). The table gives the logic and wire budget with the same flop, setup and
 derate terms as the stage budget.
 
+Routing adds to the offsets of the tree stage: in run f18 at SS, ``clk_obs`` to ``clk_dpd`` went
+from 66.8 to 82.5 ps and ``clk_cfg`` to ``clk_obs`` from 129.4 to 140.9 ps, mostly in the leaf
+wires of the late launching groups. So before its repair rounds the route ECO times the offsets
+at SS on the extracted wires of the first detailed route (``flow/tree_offsets.tcl``). For each
+pair over its bound less 2 ps, the clock cell that drives the capture pin of the pair's worst
+crossing, a tree buffer or the delay cell ahead of a unit gate, is given in turn each master of
+the delay cells that fits in its place, and keeps the one that brings the pair within that
+margin with the least shift of the capture clock, provided that no other pair goes over its
+bound less the margin, no clock's latest register arrives later, no clock's skew grows past
+78 ps (or at all where it is over), the cell's output slew stays within sign-off's 60 ps and setup and hold at SS do not fall
+below the lesser of their former value and zero (``FLW-0914``; ``FLW-0913`` where no cell or
+master serves). The nets of the changed cells are then rerouted on the clock layers
+(``FLW-0915``), and the repair rounds time and repair both corners with the new arrivals. A
+launching clock is not made earlier, because a faster cell is larger and would not fit in place.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 16 16 16 16 14

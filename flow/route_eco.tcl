@@ -23,8 +23,14 @@ if {[info exists ::env(ROUTE_ECO_CORNER)]} {
   read_spef $spef
   file delete $spef
 
+  # the tree offsets are timed in the functional mode, as the clock report times them; the flow's
+  # constraints, which leave test_mode free, time clk_dpd through the scan clock's mux as well
   set ::clock_tree_built 1
-  source $::env(FLOW_SDC_FILE)
+  if {$::env(ROUTE_ECO_REPAIR) eq "clock"} {
+    source [file join [file dirname $::env(FLOW_SDC_FILE)] bisha_dpd_func.sdc]
+  } else {
+    source $::env(FLOW_SDC_FILE)
+  }
   set_propagated_clock [all_clocks]
   set_dont_use $::env(DONT_USE_CELLS)
 
@@ -63,7 +69,7 @@ if {[info exists ::env(ROUTE_ECO_CORNER)]} {
     set ::worst_hold $hold
   }
 
-  if {!$::env(ROUTE_ECO_REPAIR)} {
+  if {$::env(ROUTE_ECO_REPAIR) eq "0"} {
     figures $corner "after the ECO route"
     if {[sta::worst_slack_cmd max] < 0} {
       utl::warn FLW 984 "Setup misses at the $corner corner after the ECO route."
@@ -113,93 +119,99 @@ if {[info exists ::env(ROUTE_ECO_CORNER)]} {
     dict set nets_before [$net getName] 1
   }
 
-  # electrical repair
-  # every repair before this one works on estimates, and run f07 went over the slew limit on two
-  # nets once extracted (net5029 at SS, dpd_path/shadow/net4623 at FF), so the limits are met
-  # here on the extracted wires ahead of hold. The nets it changes keep placement estimates until
-  # they are routed, so they get the same 10% margin as the repair on global-route parasitics.
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
-  figures $corner "after the electrical repair"
+  # tree offsets, in a session of their own ahead of the repair rounds (flow/tree_offsets.tcl)
+  if {$::env(ROUTE_ECO_REPAIR) eq "clock"} {
+    source [file join [file dirname $eco_script] tree_offsets.tcl]
+    repair_tree_offsets
+  } else {
+    # electrical repair
+    # every repair before this one works on estimates, and run f07 went over the slew limit on two
+    # nets once extracted (net5029 at SS, dpd_path/shadow/net4623 at FF), so the limits are met
+    # here on the extracted wires ahead of hold. The nets it changes keep placement estimates until
+    # they are routed, so they get the same 10% margin as the repair on global-route parasitics.
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    figures $corner "after the electrical repair"
 
-  # loads split behind buffers
-  # The electrical repair buffers a net by its own estimate of the net's wire, so a net whose
-  # extracted wire misses the slew limit while that estimate does not is left as it was (runs f16
-  # and f17: dpd_path/index/net5771, a BUFx16f driving 72 loads, 57.5 fF, over 15 x 31 um of the
-  # index fence, 329 ps at FF against 320 after every round). Each net whose loads still miss the
-  # limit after the electrical repair and that has at least 8 loads gets its cell loads split
-  # along the longer side of their box into groups of at most 16, each behind a buffer at the
-  # centre of its group.
-  proc split_loads {corner suffix} {
-    sta::with_output_to_variable text {
-      report_check_types -max_slew -violators -digits 1
-    }
-    set nets [dict create]
-    foreach line [split $text "\n"] {
-      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-        set pin [get_pins $pin_name]
-        if {[get_property $pin direction] ne "input"} {
+    # loads split behind buffers
+    # The electrical repair buffers a net by its own estimate of the net's wire, so a net whose
+    # extracted wire misses the slew limit while that estimate does not is left as it was (runs f16
+    # and f17: dpd_path/index/net5771, a BUFx16f driving 72 loads, 57.5 fF, over 15 x 31 um of the
+    # index fence, 329 ps at FF against 320 after every round). Each net whose loads still miss the
+    # limit after the electrical repair and that has at least 8 loads gets its cell loads split
+    # along the longer side of their box into groups of at most 16, each behind a buffer at the
+    # centre of its group.
+    proc split_loads {corner suffix} {
+      sta::with_output_to_variable text {
+        report_check_types -max_slew -violators -digits 1
+      }
+      set nets [dict create]
+      foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+          set pin [get_pins $pin_name]
+          if {[get_property $pin direction] ne "input"} {
+            continue
+          }
+          set net [get_nets -of_objects $pin]
+          dict set nets [get_full_name $net] $net
+        }
+      }
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set count 0
+      dict for {name net} $nets {
+        if {[[sta::sta_to_db_net $net] isSpecial]} {
           continue
         }
-        set net [get_nets -of_objects $pin]
-        dict set nets [get_full_name $net] $net
-      }
-    }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set count 0
-    dict for {name net} $nets {
-      if {[[sta::sta_to_db_net $net] isSpecial]} {
-        continue
-      }
-      set loads {}
-      foreach pin [get_pins -of_objects $net] {
-        if {[get_property $pin direction] ne "input"} {
+        set loads {}
+        foreach pin [get_pins -of_objects $net] {
+          if {[get_property $pin direction] ne "input"} {
+            continue
+          }
+          set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+          lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                           [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        }
+        if {[llength $loads] < 8} {
           continue
         }
-        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-        lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-      }
-      if {[llength $loads] < 8} {
-        continue
-      }
-      set xs [lmap load $loads {lindex $load 1}]
-      set ys [lmap load $loads {lindex $load 2}]
-      set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-      set loads [lsort -real -index $index $loads]
-      set groups [expr {([llength $loads] + 15) / 16}]
-      set size [expr {([llength $loads] + $groups - 1) / $groups}]
-      for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        if {[llength $members] == 0} {
-          continue
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set loads [lsort -real -index $index $loads]
+        set groups [expr {([llength $loads] + 15) / 16}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set group 0} {$group < $groups} {incr group} {
+          set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+          if {[llength $members] == 0} {
+            continue
+          }
+          set x [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / [llength $members]}]
+          set y [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 2}]] / [llength $members]}]
+          set buffer_name route_eco_split_${corner}${suffix}_$count
+          insert_buffer -buffer_cell [get_lib_cells */BUFx6f_ASAP7_75t_L] \
+            -load_pins [lmap load $members {lindex $load 0}] -location [list $x $y] \
+            -buffer_name $buffer_name -net_name ${buffer_name}_net
+          incr count
         }
-        set x [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]] / [llength $members]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap load $members {lindex $load 2}]] / [llength $members]}]
-        set buffer_name route_eco_split_${corner}${suffix}_$count
-        insert_buffer -buffer_cell [get_lib_cells */BUFx6f_ASAP7_75t_L] \
-          -load_pins [lmap load $members {lindex $load 0}] -location [list $x $y] \
-          -buffer_name $buffer_name -net_name ${buffer_name}_net
-        incr count
+        utl::info FLW 910 "Route ECO at the $corner corner: [llength $loads] loads of $name split behind $groups buffers."
       }
-      utl::info FLW 910 "Route ECO at the $corner corner: [llength $loads] loads of $name split behind $groups buffers."
+      return $count
     }
-    return $count
-  }
-  if {[sta::max_slew_violation_count] > 0 && [split_loads $corner $::env(ROUTE_ECO_SUFFIX)] > 0} {
-    figures $corner "after the load split"
-  }
+    if {[sta::max_slew_violation_count] > 0 && [split_loads $corner $::env(ROUTE_ECO_SUFFIX)] > 0} {
+      figures $corner "after the load split"
+    }
 
-  repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -setup_margin 0 -repair_tns 100 -verbose
-  figures $corner "after the repair, placement estimate on changed nets"
+    repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -setup_margin 0 -repair_tns 100 -verbose
+    figures $corner "after the repair, placement estimate on changed nets"
 
-  # setup, which hold buffers must not break
-  # The nets that the repairs above changed have no routes that match them, and buffering from
-  # routes stops the session (RSZ-0074, seen on the flow's gcd example at a 240 ps clock), so setup is repaired by
-  # sizing, pin swaps and cloning alone.
-  if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_buffering -verbose
-    figures $corner "after the setup repair"
+    # setup, which hold buffers must not break
+    # The nets that the repairs above changed have no routes that match them, and buffering from
+    # routes stops the session (RSZ-0074, seen on the flow's gcd example at a 240 ps clock), so setup is repaired by
+    # sizing, pin swaps and cloning alone.
+    if {[sta::worst_slack_cmd max] < 0} {
+      repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_buffering -verbose
+      figures $corner "after the setup repair"
+    }
   }
 
   # only new and resized cells move
@@ -316,7 +328,112 @@ proc eco_session {script corner repair round} {
   return $missed
 }
 
+# replays a session's edit list in the routing process; the nets to reroute are added to ::rerouted
+proc replay_edits {path} {
+  set block [ord::get_db_block]
+  set handle [open $path]
+  set edits [split [string trim [read $handle]] "\n"]
+  close $handle
+  set added 0
+  foreach edit $edits {
+    if {$edit eq ""} {
+      continue
+    }
+    set arguments [lrange $edit 1 end]
+    switch [lindex $edit 0] {
+      net {
+        odb::dbNet_create $block {*}$arguments
+      }
+      inst {
+        lassign $arguments name master x y orient
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr added
+      }
+      master {
+        lassign $arguments name master
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+      }
+      place {
+        lassign $arguments name x y orient
+        set inst [$block findInst $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+      }
+      connect {
+        lassign $arguments name pin net_name
+        set iterm [[$block findInst $name] findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        if {$net_name ne ""} {
+          $iterm connect [$block findNet $net_name]
+        }
+      }
+      remove {
+        odb::dbInst_destroy [$block findInst {*}$arguments]
+      }
+      touch {
+        dict set ::rerouted {*}$arguments 1
+      }
+      default {
+        utl::error FLW 981 "Unknown route ECO edit: $edit"
+      }
+    }
+  }
+  return [list [llength $edits] $added]
+}
+
 set block [ord::get_db_block]
+
+# tree offsets
+# The crossings' tree offsets grow in routing (run f18, SS: clk_obs to clk_dpd 66.8 ps at the tree
+# stage and 82.5 ps routed, bound 80; clk_cfg to clk_obs 129.4 and 140.9 ps, bound 140). A session
+# at the slow corner, on the extracted wires of the first detailed route, gives the capture clock
+# cell of a pair over its bound a slower master that fits in its place (flow/tree_offsets.tcl);
+# the nets of the changed cells are rerouted here, within the clock nets' layers, before the
+# repair rounds, which then see the new clock arrivals.
+write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
+exec env ROUTE_ECO_CORNER=slow ROUTE_ECO_REPAIR=clock ROUTE_ECO_SUFFIX=_clock CORNERS=slow \
+  $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) -no_splash $eco_script \
+  >& $::env(LOG_DIR)/5_2_route_eco_clock.log
+file delete $::env(RESULTS_DIR)/5_2_route_eco.odb
+set handle [open $::env(LOG_DIR)/5_2_route_eco_clock.log]
+foreach line [split [read $handle] "\n"] {
+  if {[string match "tree offsets before*" $line] || [string match "tree offsets after*" $line] ||
+      [regexp {FLW-091[34]} $line]} {
+    puts $line
+  }
+}
+close $handle
+set clock_edits $::env(OBJECTS_DIR)/route_eco_slow_clock.txt
+set handle [open $clock_edits]
+set clock_text [string trim [read $handle]]
+close $handle
+if {$clock_text ne ""} {
+  set ::rerouted [dict create]
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+  lassign [replay_edits $clock_edits] count added
+  foreach name [dict keys $::rerouted] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_connect
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion
+  set start [clock seconds]
+  detailed_route {*}$::all_args
+  utl::info FLW 915 [format "Route ECO tree offsets: %d edits replayed, %d nets rerouted in %.1f minutes, %d violations left." \
+    $count [dict size $::rerouted] [expr {([clock seconds] - $start) / 60.0}] [detailed_route_num_drvs]]
+} else {
+  utl::info FLW 915 "Route ECO tree offsets: no cell changed."
+}
+
 # routing the new nets takes a little of the margin back
 set ::env(ROUTE_ECO_HOLD_MARGIN) 5
 # The routed wire of a net that the repair changed can be slower than its placement estimate (run
@@ -333,7 +450,7 @@ set max_rounds 3
 set order {slow fast}
 for {set round 1} {$round <= $max_rounds} {incr round} {
   set suffix [expr {$round == 1 ? "" : "_round$round"}]
-  set rerouted [dict create]
+  set ::rerouted [dict create]
   global_route -start_incremental
 
   # The second session sees the first one's nets without wires or parasitics. In the first round
@@ -343,62 +460,11 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
     eco_session $eco_script $corner 1 $round
 
-    set handle [open $::env(OBJECTS_DIR)/route_eco_$corner$suffix.txt]
-    set edits [split [string trim [read $handle]] "\n"]
-    close $handle
-    set added 0
-    foreach edit $edits {
-      if {$edit eq ""} {
-        continue
-      }
-      set arguments [lrange $edit 1 end]
-      switch [lindex $edit 0] {
-        net {
-          odb::dbNet_create $block {*}$arguments
-        }
-        inst {
-          lassign $arguments name master x y orient
-          set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-          $inst setOrient $orient
-          $inst setLocation $x $y
-          $inst setPlacementStatus PLACED
-          incr added
-        }
-        master {
-          lassign $arguments name master
-          [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-        }
-        place {
-          lassign $arguments name x y orient
-          set inst [$block findInst $name]
-          $inst setOrient $orient
-          $inst setLocation $x $y
-        }
-        connect {
-          lassign $arguments name pin net_name
-          set iterm [[$block findInst $name] findITerm $pin]
-          if {[$iterm getNet] ne "NULL"} {
-            $iterm disconnect
-          }
-          if {$net_name ne ""} {
-            $iterm connect [$block findNet $net_name]
-          }
-        }
-        remove {
-          odb::dbInst_destroy [$block findInst {*}$arguments]
-        }
-        touch {
-          dict set rerouted {*}$arguments 1
-        }
-        default {
-          utl::error FLW 981 "Unknown route ECO edit: $edit"
-        }
-      }
-    }
-    utl::info FLW 982 "Replayed [llength $edits] edits of the $corner session of round $round, $added cells added."
+    lassign [replay_edits $::env(OBJECTS_DIR)/route_eco_$corner$suffix.txt] count added
+    utl::info FLW 982 "Replayed $count edits of the $corner session of round $round, $added cells added."
 
     # rewired nets lose their wires
-    foreach name [dict keys $rerouted] {
+    foreach name [dict keys $::rerouted] {
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -412,11 +478,11 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # the routed wires fill some tiles past the global router's model (GRT-0116 on run f03), and the
   # detailed router, which sees the real tracks, decides
   global_route -end_incremental -allow_congestion
-  if {[dict size $rerouted] > 0} {
+  if {[dict size $::rerouted] > 0} {
     set start [clock seconds]
     detailed_route {*}$::all_args
     utl::info FLW 983 [format "Route ECO round %d: %d nets rerouted in %.1f minutes, %d violations left." \
-      $round [dict size $rerouted] [expr {([clock seconds] - $start) / 60.0}] [detailed_route_num_drvs]]
+      $round [dict size $::rerouted] [expr {([clock seconds] - $start) / 60.0}] [detailed_route_num_drvs]]
   }
 
   write_db $::env(RESULTS_DIR)/5_2_route_eco.odb

@@ -13,7 +13,7 @@ CTS_HASH          = $(call hash,$(FLOW_DIR)/cts_prepare.tcl $(FLOW_DIR)/test_dis
 GLOBALROUTE_HASH  = $(call hash,$(FLOW_DIR)/route_report.tcl,$(CTS_HASH) $(call route_settings,routing))
 # detailed routing runs on a fixed twelve threads, with nothing else running beside it
 ROUTE_CORES      := 12
-ROUTE_HASH        = $(call hash,$(FLOW_DIR)/route_eco.tcl,$(GLOBALROUTE_HASH) $(ROUTE_CORES))
+ROUTE_HASH        = $(call hash,$(FLOW_DIR)/route_eco.tcl $(FLOW_DIR)/tree_offsets.tcl,$(GLOBALROUTE_HASH) $(ROUTE_CORES))
 FINAL_HASH        = $(call hash,$(FLOW_DIR)/upper_layer_rc.tcl $(FLOW_DIR)/final_image.py $(FLOW_DIR)/routed_image.tcl \
                       $(FLOW_DIR)/routed_image.py,$(ROUTE_HASH))
 SIGNOFF_OUT      ?= build/signoff/full
