@@ -764,8 +764,8 @@ margin with the least shift of the capture clock, provided that no other pair go
 bound less the margin, no clock's latest register arrives later, no clock's skew grows past
 78 ps (or at all where it is over), the cell's output slew stays within sign-off's 60 ps and setup and hold at SS do not fall
 below the lesser of their former value and zero (``FLW-0914``; ``FLW-0913`` where no cell or
-master serves). The nets of the changed cells are then rerouted on the clock layers
-(``FLW-0915``), and the repair rounds time and repair both corners with the new arrivals. A
+master serves). The nets of the changed cells are then rerouted, with the global route's layer
+range for clock nets (``FLW-0915``), and the repair rounds time and repair both corners with the new arrivals. A
 launching clock is not made earlier, because a faster cell is larger and would not fit in place.
 
 .. list-table::

@@ -402,6 +402,32 @@ after global route (hold at FF on ``clk_dpd``).
      - 7,954
      - 54.16% / 55.1%
      - 57,874 / 57,882
+   * - f20
+     - base
+     - GDS, route stage and ``make signoff`` on f16's global route (``16b5ff0``, tree offsets
+       mended in the route ECO); ``SIGNOFF PASS``, every own check passes
+     - +2.3 / 0
+     - +116.0 / 0
+     - +507.1 / 0
+     - +5.3
+     - 0
+     - 0 (router); DRC check passes
+     - 7,954
+     - 54.16% / 55.1%
+     - 57,874 / 57,882
+   * - f21
+     - base
+     - GDS, ``make signoff`` on a clean clone of ``16b5ff0``, the release run of release 1.5;
+       ``SIGNOFF PASS``, every own check passes, routed netlist and DEF byte-equal to f20's
+     - +2.3 / 0
+     - +116.0 / 0
+     - +507.1 / 0
+     - +5.3
+     - 0
+     - 0 (router); DRC check passes
+     - 7,954
+     - 54.16% / 55.1%
+     - 57,874 / 57,882
    * - d01
      - taps3
      - detailed placement, setup repair
@@ -512,8 +538,10 @@ with ``f12_routed.png``, ``f12_clock_tree.png`` and ``f12_cross_ratio.rst``), ``
 stage and in detailed placement), ``f15.rst`` (the held-back apply through sign-off, not signed
 off, with ``f15_routed.png``), ``f16.rst`` and ``f17.rst`` (the route ECO in rounds, which did
 not converge), ``f18.rst`` (the load split, ``SIGNOFF PASS`` and not signed off, with ``f18_routed.png``,
-``f18_clock_tree.png`` and ``f18_cross_ratio.rst``) and ``f19.rst`` (the release run of release
-1.4, the current result). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
+``f18_clock_tree.png`` and ``f18_cross_ratio.rst``), ``f19.rst`` (the release run of release
+1.4), ``f20.rst`` (the tree offsets mended in the route ECO) and ``f21.rst`` (the release run of
+release 1.5, the current result, with ``f21_routed.png``, ``f21_clock_tree.png`` and
+``f21_cross_ratio.rst``). ``signoff.csv`` holds the main figures of the last ``signoff run --record``.
 For the derivative: ``d01.rst`` (the first placement, and the base's stage hashes before and after
 the configuration), ``d02.rst`` (the packet unit fenced under its pins, with ``d02_placed.png``),
 ``t01.rst`` to ``t04.rst`` (the trial tree and the trunk on M6 and M7, with the budget

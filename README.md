@@ -8,89 +8,87 @@ captures 128 input and 128 feedback samples, and adapts the tables with a low-co
 normalized LMS pass. Tables, registers and captures are reached through an in-band packet port.
 The block is one flat level, `bisha_dpd`, with six register-file macros at `TAPS` = 2.
 
-![routed layout, run f19](runs/f18_routed.png)
+![routed layout, run f21](runs/f21_routed.png)
 
-The picture is the routed block of runs f18 and f19 (die 257.094 x 66.15 um; the two runs' routed
-netlists and DEF files are byte-equal), drawn from its routed database by `flow/routed_image.py`:
+The picture is the routed block of run f21 (die 257.094 x 66.15 um), drawn from its routed
+database by `flow/routed_image.py`:
 cells in the colour of their unit, signal wires faint in the colour of the unit that drives them,
 clock nets in black with the trunk in heavy lines, clock buffers in yellow and clock gates in cyan,
-and the six register-file macros along the north edge. `runs/f18_clock_tree.png` shows the clock
+and the six register-file macros along the north edge. `runs/f21_clock_tree.png` shows the clock
 tree alone over the placement.
 
 ## Status
 
-Release 1.4, the base at `TAPS` = 2, passes `signoff run` (`SIGNOFF PASS` at `bisha_dpd`) and is
-not signed off: the project's clock report misses two tree offsets at SS, which `signoff/pending`
-lists with their figures and bounds. Everything in this section is about release 1.4; the
+Release 1.5, the base at `TAPS` = 2, is signed off: run f21, one `make signoff` on a clean clone
+of commit `16b5ff0` with an empty `build/`, beside the locked limits, ended `SIGNOFF PASS
+bisha_dpd: 29 passed` (the lock and record checks included), every project check and `make views`
+passed, and `signoff/pending` is empty. Everything in this section is about release 1.5; the
 derivative at three taps has reached global route (next section).
 
-Release 1.4 mends two faults of release 1.3 in the RTL: an apply during an LMS pass switched the
-LMS values at different slots, and a `STATUS` read at the end of a capture or pass could show
-neither the ACTIVE bit nor the outcome. An apply that comes during a pass is now held back from
-the LMS shadows until the pass ends, with writes to their registers waiting meanwhile, and
-`STATUS` reads the outcome pulses with the sticky bits (`doc/interface.rst`, *Configuration and
-apply* and *Registers*). The bench tests `apply_pass` and `status_edges` fail on release 1.3's RTL
-and pass on release 1.4's at both tap counts.
+Release 1.5 has the RTL and constraints of release 1.4. Release 1.4 mended two faults of release
+1.3 in the RTL: an apply during an LMS pass switched the LMS values at different slots, and a
+`STATUS` read at the end of a capture or pass could show neither the ACTIVE bit nor the outcome.
+An apply that comes during a pass is held back from the LMS shadows until the pass ends, with
+writes to their registers waiting meanwhile, and `STATUS` reads the outcome pulses with the
+sticky bits (`doc/interface.rst`, *Configuration and apply* and *Registers*). The bench tests
+`apply_pass` and `status_edges` fail on release 1.3's RTL and pass on release 1.4's at both tap
+counts.
 
-The route ECO repeats its repair on the rerouted, extracted wires while a corner misses, lets the
+Before its repair rounds, the route ECO now brings the crossings' tree offsets within the bounds
+of the specification (*Clock pairs*) on the extracted wires of the first detailed route, by giving
+the clock cell ahead of a pair's worst capture pin a slower master that fits in its place
+(`flow/tree_offsets.tcl`). In f21 it made `clkbuf_3_4_0_clocks_group_2_dpd` a `BUFx6f` and
+`clocks/delay_1`, the delay cell ahead of the LMS engine's west unit gate, an `HB1xp67`. The
+route ECO then repeats its repair on the rerouted, extracted wires while a corner misses, lets the
 corner with a slew miss lead the next round, and splits the loads of a net whose extracted wire
 misses the slew limit that the electrical repair leaves (`doc/plan.rst`, *Electrical repair by
-stage*). Run f19 is one
-`make signoff` on a clean clone of commit `42ed396` with an empty `build/`, beside the locked
-limits, on 8 threads with detailed routing on 12 on this 15-core machine: `SIGNOFF PASS
-bisha_dpd: 29 passed`, the lock and record checks included, and `signoff run --release` on the
-same database ended as given under *Releases*. Run f18, the same commit's route stage and sign-off
-on run f16's global-route database, gave byte-equal routed netlist and DEF and the same sign-off
-figures; its records are `runs/f18.rst` and `runs/f18_cross_ratio.rst`. Every project check
-passes on that database except the clock report at SS, on the two tree offsets in the table below.
+stage*). Run f20, the same flow's route stage and sign-off on run f16's global-route database,
+gave the same figures (`runs/f20.rst`).
 
-Figures below are from f19 (equal to f18's) unless a row names another run.
+Figures below are from f21 (`runs/f21.rst`, `runs/f21_cross_ratio.rst`) unless a row names
+another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 1 sample per `clk_dpd` cycle | 1000 samples per 1000 cycles | bench `workload` (f19 sign-off) |
+| throughput | 1 sample per `clk_dpd` cycle | 1000 samples per 1000 cycles | bench `workload` (f21 sign-off) |
 | actuator latency | fixed, at most 20 cycles | 18 cycles | bench `workload` |
 | LMS pass | one entry per `clk_obs` cycle, 2 x 128 x TAPS | 512 cycles at TAPS = 2 | bench `workload` |
-| instances | about 52,000 (ceiling 104,000) | 57,874 cells at synthesis (53,059 logic cells), 57,882 placed cells in the routed block (f12: 58,159 and 57,949) | f19 |
-| macros | 6 to 9 (TAPS 2 to 3) | 6 | f19 |
-| outline | 4:1 strip, die 16,900 to 17,100 um2 | die 257.094 x 66.15 um (17,007 um2), core 254.934 x 63.99 um (3.984:1) | f19 |
-| starting utilization | 54% | 53.98% at the scan swap (54.16% with taps); 55.15% routed | f19 |
-| setup at SS, every clock pair | not negative | least +2.9 ps (`clk_dpd` to `clk_dpd`), every pair positive, least crossing pair +116.0 ps | f18, `runs/f18_cross_ratio.rst` |
-| hold at SS, TT, FF, both modes | not negative | +5.3 ps at FF, +8.4 ps at TT, +16.6 ps at SS, the same in both modes (f12: +5.2, +12.2, +24.1) | f19 |
-| clock insertion at SS | 350 ps `clk_dpd`, 420 ps `clk_obs` and `clk_cfg`; project targets 340 and 410 ps | 337.9 / 403.0 / 383.9 ps (f12: 328.8 / 388.7 / 356.6); 217.2 / 259.1 / 248.1 ps at FF | f18, own clock report |
-| clock skew at SS | 80 ps per domain | 54.0 / 79.9 / 77.0 ps (f12: 56.7 / 69.6 / 59.1) | f18, own clock report |
-| tree offset on crossing paths | within the bounds of the specification (*Clock pairs*) | **two over**: `clk_obs` to `clk_dpd` 82.5 ps against 80 and `clk_cfg` to `clk_obs` 140.9 ps against 140 at SS; the other four pairs within at SS, all six within at FF | f18, own clock report |
-| register-file clock pins | 10 to 150 ps ahead of their flops at SS and FF | all 12 within, 45.0 to 77.8 ps at SS and 18.4 to 42.8 ps at FF | f18, own clock report |
-| port registers | within 5% of the period of their clock's mean | 6.1 / 35.9 / 47.4 ps at SS (limits 40.7 / 81.4 / 162.8) | f19 sign-off |
-| clock slew | sign-off's 60 ps at TT | 44.7 ps | f19 |
-| signal slew | Liberty's and the SDC's limits | passes at SS, TT and FF in both modes, worst 261.5 ps at SS against 320 | f19 |
-| static IR drop | at most 2.5% per rail | 1.58% (9.9 mV) | f19 |
-| DRC, LVS, routing | clean | DRC check passes (its deck ran on a sample of the die's windows, as the tool chose, and left out 35,630 markers in rules that stock blocks also break); LVS and routing pass, 0 router violations; ASAP7 has no antenna rules | f19 |
-| SLVT share | at most 28% | 0.28% | f18, own check |
-| equivalence, gate simulation | pass | equiv, rtl and gatesim (24 runs) pass | f19 |
-| scan | 8 chains, each inside one domain | 8 chains, 6,663 flops, reordered after the tree; shift simulation and the chain checks pass on the routed netlist | f18, own checks |
-| coverage | 90% lines and branches | 99.8% lines, 98.8% branches | f19 sign-off |
-| mutants | 85% of 30, 70% of 20 control | 96.7% and 80% (29 of 30, 16 of 20; 2 control mutants proved equivalent by sign-off); the survivors are discussed in `doc/verification.rst` | f19 sign-off |
-| power | reported | 56.41 mW at SS on the sustained workload run (16.6 us), 37.64 mW of it in the register files (f12: 56.5 mW) | f19 |
-| hold buffers | at most 4,400; project target at most 2,000 | 1,021: 987 at the tree stage and 34 in the route ECO (f12: 846) | f18, `scripts/hold_buffers.tcl` |
+| instances | about 52,000 (ceiling 104,000) | 57,874 cells at synthesis (53,059 logic cells), 57,882 placed cells in the routed block (f12: 58,159 and 57,949) | f21 |
+| macros | 6 to 9 (TAPS 2 to 3) | 6 | f21 |
+| outline | 4:1 strip, die 16,900 to 17,100 um2 | die 257.094 x 66.15 um (17,007 um2), core 254.934 x 63.99 um (3.984:1) | f21 |
+| starting utilization | 54% | 53.98% at the scan swap (54.16% with taps); 55.15% routed | f21 |
+| setup at SS, every clock pair | not negative | least +2.3 ps (`clk_dpd` to `clk_dpd`), every pair positive, least crossing pair +116.0 ps | f21, `runs/f21_cross_ratio.rst` |
+| hold at SS, TT, FF, both modes | not negative | +5.3 ps at FF, +8.4 ps at TT, +16.6 ps at SS, the same in both modes (f12: +5.2, +12.2, +24.1) | f21 |
+| clock insertion at SS | 350 ps `clk_dpd`, 420 ps `clk_obs` and `clk_cfg`; project targets 340 and 410 ps | 337.9 / 403.0 / 383.9 ps (f12: 328.8 / 388.7 / 356.6); 217.2 / 259.1 / 248.1 ps at FF | f21, own clock report |
+| clock skew at SS | 80 ps per domain | 54.0 / 79.9 / 77.0 ps (f12: 56.7 / 69.6 / 59.1) | f21, own clock report |
+| tree offset on crossing paths | within the bounds of the specification (*Clock pairs*) | all six within at SS and FF; nearest at SS `clk_obs` to `clk_dpd` 76.3 ps (bound 80) and `clk_cfg` to `clk_obs` 137.1 ps (bound 140), 82.5 and 140.9 ps before the route ECO's tree-offset step | f21, own clock report |
+| register-file clock pins | 10 to 150 ps ahead of their flops at SS and FF | all 12 within, 47.9 to 79.4 ps at SS and 20.3 to 43.0 ps at FF | f21, own clock report |
+| port registers | within 5% of the period of their clock's mean | 6.1 / 36.3 / 47.4 ps at SS (limits 40.7 / 81.4 / 162.8) | f21 sign-off |
+| clock slew | sign-off's 60 ps at TT | 44.6 ps | f21 |
+| signal slew | Liberty's and the SDC's limits | passes at SS, TT and FF in both modes, worst 261.5 ps at SS against 320 | f21 |
+| static IR drop | at most 2.5% per rail | 1.58% (9.9 mV) | f21 |
+| DRC, LVS, routing | clean | DRC check passes (its deck ran on a sample of the die's windows, as the tool chose, and left out 35,630 markers in rules that stock blocks also break); LVS and routing pass, 0 router violations; ASAP7 has no antenna rules | f21 |
+| SLVT share | at most 28% | 0.28% | f21, own check |
+| equivalence, gate simulation | pass | equiv, rtl and gatesim (24 runs) pass | f21 |
+| scan | 8 chains, each inside one domain | 8 chains, 6,663 flops, reordered after the tree; shift simulation and the chain checks pass on the routed netlist | f21, own checks |
+| coverage | 90% lines and branches | 99.8% lines, 98.8% branches | f21 sign-off |
+| mutants | 85% of 30, 70% of 20 control | 96.7% and 80% (29 of 30, 16 of 20; 2 control mutants proved equivalent by sign-off); the survivors are discussed in `doc/verification.rst` | f21 sign-off |
+| power | reported | 56.41 mW at SS on the sustained workload run (16.6 us), 37.64 mW of it in the register files (f12: 56.5 mW) | f21 |
+| hold buffers | at most 4,400; project target at most 2,000 | 1,021: 987 at the tree stage and 34 in the route ECO (f12: 846) | f21, `scripts/hold_buffers.tcl` |
 
-Closed since release 1.3: the two RTL faults above (issue of an apply during an LMS pass, and
-`STATUS` at the end of a capture or pass), with their tests; the route ECO's miss on its own
-reroute; `make views`, which had stopped at the cross-ratio table since commit `ab0755f` for want
-of the wire estimate.
+Closed since release 1.4: the clock report's two tree offsets at SS (`clk_obs` to `clk_dpd` and
+`clk_cfg` to `clk_obs`), which release 1.4 missed by 2.5 and 0.9 ps.
 
 Open items:
 
-- The two tree offsets at SS over their bounds (targets table; `signoff/pending`): `clk_obs` to
-  `clk_dpd` at `lms/bank_wdata_odd[35]` to `dpd_path/tap_gen[1].unit/written_odd[1]`, and
-  `clk_cfg` to `clk_obs` at `packets/access_request` to the LMS engine's clock gate. The bounds
-  protect the setup budgets of the crossings; those two pairs have +401.3 and +969.1 ps of setup
-  at SS. The offsets are 66.8 and 129.4 ps at the tree stage and grow in routing (`runs/f18.rst`).
 - `clk_obs` skew at SS is 79.9 ps against 80.
+- The route ECO's tree-offset step only slows capture clocks, in place, timed at SS alone; it
+  would not mend an offset whose capture cell has no slower master that keeps the other limits
+  (`FLW-0913`), and what it costs in hold at FF is left to the repair rounds that follow it.
 - The hand-off timing models carry `clk_dpd` alone, and the chip applies the divided clocks'
   two- and four-cycle timing at the `fb_*` and `pkt_*` ports (`doc/integration.rst`).
   `doc/integration.rst` still gives most figures from runs f07 and f12.
-- Setup at SS is +2.9 ps after the route ECO, and hold at FF +5.3 ps, the route ECO's margin; both
+- Setup at SS is +2.3 ps after the route ECO, and hold at FF +5.3 ps, the route ECO's margin; both
   are met with little margin.
 - An apply held back during a pass blocks the packet port for a write to an LMS register until
   the pass ends (design review row 58, accepted). The bench checks none of the design review's
@@ -142,16 +140,16 @@ Release 1.1 is the tag `v1.1` (run f10, `SIGNOFF PASS`, not signed off: `clk_dpd
 
 Release 1.3 is the tag `v1.3` (run f12 on commit `4b52adb`, signed off; `runs/f12.rst`).
 
-Release 1.4 is the tag `v1.4`, on the commit that carries this README. Its RTL, constraints and
-flow are those of commit `42ed396`, from which run f19 (`make signoff` on a clean clone with an
-empty `build/`, `runs/f19.rst`) built every result through sign-off and the project's checks.
-Later commits change documents, run records and pictures, the hold-buffer check's message, the
-route stage's removal of a former run's ECO logs (nothing to remove in a clean build) and the wire
-estimate given to the views' cross-ratio table (`mk/views.mk`); `make views` was run again in f19's
-clone at commit `aa657e9`, whose scripts and makefiles are the release commit's, and read every
-view back. Release 1.4 is not signed off: it gives `SIGNOFF PASS` at `bisha_dpd` in the plain
-and the `--release` run, and the project's clock report misses the two tree offsets at SS that
-`signoff/pending` lists.
+Release 1.4 is the tag `v1.4` (commit `36a37de`; RTL, constraints and flow of commit `42ed396`,
+run f19, `runs/f19.rst`): `SIGNOFF PASS`, not signed off, as the clock report missed two tree
+offsets at SS.
+
+Release 1.5 is the tag `v1.5`, on the commit that carries this README. Its RTL, constraints and
+flow are those of commit `16b5ff0`, from which run f21 (`make signoff` on a clean clone with an
+empty `build/`, `runs/f21.rst`) built every result through sign-off, the project's checks and the
+views; later commits change documents, run records and pictures only. The block in release 1.5
+is signed off: `SIGNOFF PASS` at `bisha_dpd` in the plain and the `--release` run, nothing
+pending, and every project check passes.
 
 ## Build and test
 
@@ -168,8 +166,8 @@ Verilator 5, Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), GNU
 | `make fourstate` | four-state Icarus simulation of the reset and clock start-up |
 | `make place`, `make report` | the flow through detailed placement, and the placed timing report and picture |
 | `make cts`, `make globalroute` | the planned clock tree with electrical, hold and setup repair, and global routing with an electrical and a setup repair |
-| `make route`, `make final`, `make signoff-full` | detailed routing with the electrical and hold ECO in the routing process, fill, GDS and pictures, and `signoff run` in full |
-| `make signoff` | every result from the committed files: the flow to GDS, `signoff run` in full (both modes, SS, TT and FF), `make -k checks-routed` and `make views`; 71 minutes to the GDS and 84 to the end of `signoff run` for run f19 on this 15-core machine, with run f18 beside it for part of the time, 8 threads with 12 for detailed routing, outside CI |
+| `make route`, `make final`, `make signoff-full` | detailed routing with the tree-offset step and the electrical and hold ECO in the routing process, fill, GDS and pictures, and `signoff run` in full |
+| `make signoff` | every result from the committed files: the flow to GDS, `signoff run` in full (both modes, SS, TT and FF), `make -k checks-routed` and `make views`; 72 minutes to the GDS and 84 to the end of `signoff run` for run f21 on this 15-core machine, with run f20 beside it for part of the time, 8 threads with 12 for detailed routing, outside CI |
 | `make views` | the hand-off views from the routed database into `build/views`, each read back (`doc/integration.rst`) |
 | `make checks-placed`, `make checks-routed` | the project's own checks on the placed or routed database |
 
