@@ -754,8 +754,11 @@ gate). The table gives the logic and wire budget with the same flop, setup and
 derate terms as the stage budget.
 
 Routing adds to the offsets of the tree stage: in run f18 at SS, ``clk_obs`` to ``clk_dpd`` went
-from 66.8 to 82.5 ps and ``clk_cfg`` to ``clk_obs`` from 129.4 to 140.9 ps, mostly in the leaf
-wires of the late launching groups. So before its repair rounds the route ECO times the offsets
+from 66.8 to 82.5 ps and ``clk_cfg`` to ``clk_obs`` from 129.4 to 140.9 ps. On the worst
+``clk_obs`` to ``clk_dpd`` path the two trunk branches grew alike (+9.4 and +10.4 ps over the
+placement estimate), while below them the launching chain (two clock gates, three tree buffers and
+the wire to the register) came out 8.2 ps slower and the capturing chain (quarter, group and two
+tree buffers and the wire) 8.5 ps faster. So before its repair rounds the route ECO times the offsets
 at SS on the extracted wires of the first detailed route (``flow/tree_offsets.tcl``). For each
 pair over its bound less 2 ps, the clock cell that drives the capture pin of the pair's worst
 crossing, a tree buffer or the delay cell ahead of a unit gate, is given in turn each master of
